@@ -43,20 +43,34 @@ ifeq ($(PNR_EXE),)
 endif
 TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version 2>&1 | head -1; $(PNR_EXE) -version 2>&1 | head -1)
 
-# The level's constraints, without those of a level whose name extends this one
-SDC_FILES := $(sort $(foreach file,$(wildcard constraints/$(LEVEL)_*.sdc),\
-               $(if $(findstring _,$(patsubst constraints/$(LEVEL)_%.sdc,%,$(file))),,$(file))))
+# INPUT FILES
+# The level's constraints, without those of another level whose name starts
+# with this one's (ocm_bank_*.sdc for ocm).
+LEVELS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
+SDC_FILES := $(sort $(filter-out $(foreach other,$(filter $(LEVEL)_%,$(LEVELS)),constraints/$(other)_%.sdc),\
+               $(wildcard constraints/$(LEVEL)_*.sdc)))
+
+# Project files that the configuration names: hooks, constraints and the
+# views of partitions. The platform's files are left out, and the RTL enters
+# the floorplan and placement only through the netlist.
+named_files = $(sort $(filter $(PROJECT_DIR)/%,$(foreach variable,$(1),$($(variable)))))
+CONFIG_VARIABLES := $(shell sed -nE 's/^export +([A-Z0-9_]+) *[:?+]?=.*/\1/p' $(DESIGN_CONFIG))
+CONFIG_FILES := $(call named_files,$(filter-out VERILOG_FILES,$(CONFIG_VARIABLES)))
+LIBRARY_FILES := $(call named_files,ADDITIONAL_LEFS ADDITIONAL_LIBS SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES)
 
 # STAGES
 # A stage runs only when the sha256 of its input files, its settings and its
 # own commands differs from the sum in its stamp. The stamp is written after
-# the stage has passed, so a failed stage runs again.
+# the stage has passed, so a failed stage runs again. A missing input fails.
 #   $(1) stage, $(2) input files, $(3) settings, $(4) commands
 $(shell mkdir -p $(STAMPS))
 
 define stage
 	$(file > $(STAMPS)/$(1).commands,$(strip $(3)) $(4))
-	@sum=$$(cat $(2) $(STAMPS)/$(1).commands | sha256sum | cut -d' ' -f1); \
+	@for input in $(2); do \
+	  [ -f $$input ] || { echo "$(1): $$input is missing"; exit 1; }; \
+	done; \
+	sum=$$(cat $(2) $(STAMPS)/$(1).commands | sha256sum | cut -d' ' -f1); \
 	if [ "$$sum" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged, kept"; \
 	else \
@@ -68,14 +82,14 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place reports picture clean
+.PHONY: synth floorplan global-place place views reports picture floorplan-check checks equiv clean
 .DEFAULT_GOAL := place
 
 # SYNTHESIS
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 
 synth:
-	$(call stage,synth,$(VERILOG_FILES) $(SDC_FILES) tools/synth.tcl,\
+	$(call stage,synth,$(VERILOG_FILES) $(SDC_FILES) $(LIBRARY_FILES) tools/synth.tcl,\
 	  $(DESIGN_NAME) $(VERILOG_FILES) $(SDC_FILE) $(RESET_INPUTS) $(ASAP7_USE_VT) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(TOOL_VERSIONS),\
 	  rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) && \
 	  $(ORFS) vars > /dev/null && . $(OBJECTS)/vars.sh && \
@@ -88,26 +102,59 @@ synth:
 # FLOORPLAN
 # The netlist and the constraints enter the flow as the files that its own
 # synthesis step would have written.
-FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,dont_use.tcl floorplan.tcl macro_place.tcl \
-                       pdn.tcl pin_place.tcl scan_swap.tcl)
-
 floorplan: synth
-	$(call stage,floorplan,$(SYNTH_NETLIST) $(SDC_FILES) $(DESIGN_CONFIG) $(FLOORPLAN_SCRIPTS),\
+	$(call stage,floorplan,$(SYNTH_NETLIST) $(SDC_FILES) $(DESIGN_CONFIG) $(CONFIG_FILES),\
 	  $(TOOL_VERSIONS),\
 	  rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports && mkdir -p $(RESULTS) && \
 	  cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v && cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc && \
 	  $(ORFS) do-1_synth do-floorplan)
 
+# GLOBAL PLACEMENT
+# The placement up to its first timing-driven global pass, without resizing,
+# repair or legalization, for quick checks of the floorplan and constraints.
+global-place: floorplan
+	$(call stage,global-place,$(STAMPS)/floorplan $(DESIGN_CONFIG) $(CONFIG_FILES),\
+	  $(TOOL_VERSIONS),\
+	  rm -f $(RESULTS)/3_* $(STAMPS)/place && \
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
 # PLACEMENT
-PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl dont_use.tcl place_report.tcl picture.tcl)
+PLACE_SCRIPTS := $(addprefix flow/scripts/,place_report.tcl picture.tcl)
 
 place: floorplan
-	$(call stage,place,$(STAMPS)/floorplan $(DESIGN_CONFIG) $(PLACE_SCRIPTS),\
+	$(call stage,place,$(STAMPS)/floorplan $(DESIGN_CONFIG) $(CONFIG_FILES) $(PLACE_SCRIPTS),\
 	  $(TOOL_VERSIONS),\
 	  rm -f $(RESULTS)/3_* && \
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	          do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing && \
 	  $(MAKE) --no-print-directory -f tools/flow.mk LEVEL=$(LEVEL) reports picture)
+
+# PARTITION VIEWS
+# The abstract and one Liberty model per corner, each corner in a session of
+# its own: with several corners loaded, the fast model got the slow
+# clock-to-output. The constraints are read without set_driving_cell, which
+# the model would count into every arc from the clock port. The sessions run
+# in the work folder, so that the constraints source the copies there.
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS_WORK := build/views_work/$(LEVEL)
+VIEWS_SOURCE ?= 3_6_place_repair_timing
+VIEW_CORNERS := slow fast typical
+
+views: place
+	$(call stage,views,$(RESULTS)/$(VIEWS_SOURCE).odb $(SDC_FILES) $(DESIGN_CONFIG) flow/scripts/views.tcl,\
+	  $(VIEWS_SOURCE) $(VIEW_CORNERS) $(TOOL_VERSIONS),\
+	  rm -rf $(VIEWS_WORK) $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK)/constraints $(VIEWS_DIR) && \
+	  for sdc in $(SDC_FILES); do \
+	    sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(VIEWS_WORK)/$$sdc || exit 1; \
+	  done && \
+	  for corner in $(VIEW_CORNERS); do \
+	    ( cd $(VIEWS_WORK) && $(ORFS) run CORNERS=$$corner LOG_DIR=$(PROJECT_DIR)/$(VIEWS_WORK) \
+	        RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	        VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_SDC=constraints/$(notdir $(SDC_FILE)) \
+	        VIEWS_DIR=$(PROJECT_DIR)/$(VIEWS_DIR) ABSTRACT_CORNER=$(firstword $(VIEW_CORNERS)) \
+	        > /dev/null ) || exit 1; \
+	  done && \
+	  ls $(VIEWS_DIR))
 
 # REPORTS AND PICTURE
 reports:
@@ -123,6 +170,96 @@ picture:
 	  PICTURE_WIDTH=$(PICTURE_WIDTH) > /dev/null
 	@ls -l $(PICTURE)
 	@[ $$(stat -c %s $(PICTURE)) -lt 204800 ] || echo "$(PICTURE) is over 200 KB: lower PICTURE_WIDTH"
+
+# FLOORPLAN CHECK
+# The check's full log lies beside the DEF that it reads.
+CHECK_DEF ?= $(PLACED_DEF)
+CHECK_LOG = $(basename $(CHECK_DEF))_check.log
+
+floorplan-check:
+	@[ -f $(CHECK_DEF) ] || { echo "floorplan-check: $(CHECK_DEF) is missing"; exit 1; }
+	@$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_check \
+	  CHECK_DEF=$(abspath $(CHECK_DEF)) > $(CHECK_LOG) 2>&1; status=$$?; \
+	grep -E '^(ok|FAIL|floorplan check) |^     ' $(CHECK_LOG); \
+	grep -q '^floorplan check of .*: passed' $(CHECK_LOG) && [ $$status = 0 ]
+
+# CHECKS OF THE GLOBAL PLACEMENT
+# Constraints, macros and supplies, read in the router at one corner. Any
+# warning in the log fails the checks, because a constraint on a port, pin or
+# cell that does not exist is only a warning (STA-0363, STA-0366, STA-0473)
+# when the SDC is read.
+CHECK_SDC ?= $(SDC_FILE)
+CHECK_ODB ?= 3_3_place_gp
+CHECKS_LOG := $(BUILD_DIR)/checks.log
+
+checks:
+	@[ -f $(RESULTS)/$(CHECK_ODB).odb ] || { echo "checks: $(RESULTS)/$(CHECK_ODB).odb is missing"; exit 1; }
+	@$(ORFS) run CORNERS=slow RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=checks \
+	  CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(abspath $(CHECK_SDC)) > $(CHECKS_LOG) 2>&1; status=$$?; \
+	grep -E '^(ok|FAIL) |^     |^Warning: ' $(CHECKS_LOG); \
+	if grep -E '^\[(WARNING|ERROR) [A-Z]+-[0-9]+\]' $(CHECKS_LOG); then \
+	  echo "FAIL warnings in $(CHECKS_LOG)"; exit 1; \
+	fi; \
+	grep -q '^checks of .*: passed' $(CHECKS_LOG) && [ $$status = 0 ]
+
+# EQUIVALENCE
+# The synthesized netlist is proved equal to the RTL with eqcheck, register by
+# register as gatesyn kept them, with the macros and partitions compared at
+# their pins and scan shift held off. The scan outputs are taken off both
+# designs, because the router stitches the chains after synthesis.
+EQUIV_EXE ?= eqcheck
+EQUIV_DIR ?= build/equiv/$(LEVEL)
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
+EQUIV_BUDGET ?= 900
+EQUIV_CONSTANTS ?= scan_en: 0
+EQUIV_REMOVED_OUTPUTS ?= scan_out
+EQUIV_CLOCKS := $(shell sed -nE 's/^ *create_clock +-name +([A-Za-z0-9_]+) .*/\1/p' $(SDC_FILE))
+EQUIV_VERSION := $(shell $(EQUIV_EXE) --version 2>&1 | head -1)
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# eqcheck refuses a path through a symbolic link and inputs in the folder it
+# runs in, so it runs in the real folder and reads everything from in/.
+EQUIV_COMMANDS = \
+  rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
+  $(ORFS) vars > /dev/null && . $(OBJECTS)/vars.sh && \
+  cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages && \
+  perl -0777 -pe 'for $$port (qw($(EQUIV_REMOVED_OUTPUTS))) { \
+      s/^(module\s+\w+\s*\([^;]*?)\s*,\s*$$port\b/$$1/m or die "no port $$port\n"; \
+      s/^(\s*)output(\s+\[\d+:\d+\])?\s+$$port;/$$1wire$$2 $$port;/m or die "no output $$port\n" }' \
+    $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v && \
+  cd $$(cd $(EQUIV_DIR) && pwd -P) && \
+  { $(SYNTH_EXE) ref --top $(DESIGN_NAME) --threads $(THREADS) $$(for lib in $$SLOW_LIB_FILES; do echo --lib $$lib; done) \
+      $(addprefix --remove-port ,$(EQUIV_REMOVED_OUTPUTS)) --findings in/findings.txt -o in/ref.v \
+      $(VERILOG_FILES) > ref.log 2>&1 || { tail -3 ref.log; exit 1; }; } && \
+  printf '%s\n' \
+    "input_paths:" \
+    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+    "  - ['in/net.v', 'in/ref.v.boxes']" \
+    "verilog_design1_top: '$(DESIGN_NAME)'" \
+    "verilog_design2_top: '$(DESIGN_NAME)'" \
+    "liberty_files: [$$(echo $$SLOW_LIB_FILES | sed 's/ \{1,\}/, /g')]" \
+    "mode: replace" \
+    "golden_x: free" \
+    "coarse_cells: true" \
+    "clock: [$(subst $(space),$(comma)$(space),$(EQUIV_CLOCKS))]" \
+    $(if $(word 2,$(EQUIV_CLOCKS)),"control_rule: off") \
+    "constants: {$(EQUIV_CONSTANTS)}" \
+    "hints: ['in/stages']" \
+    "threads: $(THREADS)" \
+    "budget_wall_s: $(EQUIV_BUDGET)" \
+    "report_json: report.json" \
+    "log_file: eqcheck.log" > job.yaml && \
+  { $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; grep -h Verdict eqcheck.out; exit $$status; }
+
+equiv: synth
+	$(call stage,equiv,$(EQUIV_NETLIST) $(VERILOG_FILES) $(LIBRARY_FILES),\
+	  $(EQUIV_DIR) $(EQUIV_HINTS) $(EQUIV_BUDGET) $(EQUIV_CONSTANTS) $(EQUIV_REMOVED_OUTPUTS) $(EQUIV_CLOCKS) \
+	  $(TOOL_VERSIONS) $(EQUIV_VERSION),\
+	  $(EQUIV_COMMANDS))
 
 clean:
 	rm -rf $(BUILD_DIR)
