@@ -1,0 +1,62 @@
+# DESIGN
+# The banks are library cells of their own views, so their RTL is not read here.
+export DESIGN_NAME = ocm
+export PLATFORM = asap7
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/ocm_pkg.sv \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/ocm_func.sdc
+export RESET_INPUTS = rst_n aresetn
+
+# LIBRARIES
+# LVT comes first, so flops, clock buffers, taps and ties are LVT. RVT also holds the ports' driver cell.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+BANK_VIEWS ?= $(PROJECT_DIR)/build/ocm_bank/views
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/ocm_bank.lef
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/ocm_bank_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/ocm_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/ocm_bank_fast.lib
+# Every flop is swapped for its SDFH scan twin after the floorplan, so flops without such a twin are barred.
+LEVEL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* DHL* DLL* \
+                 DFFHQN*_ASAP7_75t_R SDFH*_ASAP7_75t_R
+
+# FLOORPLAN
+# Across: two partitions of 86.4 um and the spine of 60 um, which takes the 2,352 bank wires below the south pair's
+# pins at 38 wires a um (60% of the M3, M5 and M7 tracks). Up: the south band of 48.6 um, two partitions of
+# 345.6 um and one M6 strap pitch (5.4 um) between the pairs.
+export DIE_AREA = 0 0 232.8 745.2
+export CORE_AREA = 0 0 232.8 745.2
+export OCM_BAND_HEIGHT = 48.6
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/scripts/top_pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/top_macros.tcl
+export MACRO_PLACE_HALO = 1 1
+# Rows end 2.7 um above and below a partition, which removes the rows of the channel between the pairs.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 2.7
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/top_pdn.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_fastroute.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export SCAN_CHAINS = clk 7 aclk 1
+export SCAN_NO_END = *first_stage*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_place_report.tcl
+
+# REPORTS
+# Endpoints by pipeline stage, named by their registers and partitions; the first group whose pattern matches
+# counts.
+export PLACE_STAGE_GROUPS = spine_out u_bank* X *u_arbiter.bank_req_* tags *u_arbiter.stage_* \
+                            arbiter *u_arbiter.* P *u_port.* \
+                            O {u_response.g_client* u_response.rsp_*} response u_response.* \
+                            engine {u_engine.* u_sequencer.* u_scrubber.* u_config.* u_error_log.*} \
+                            registers u_regs.*

@@ -1,0 +1,3 @@
+# A database does not keep the barred cells, so every step that sizes cells
+# after loading one gets them again here.
+set_dont_use $::env(DONT_USE_CELLS)
