@@ -193,7 +193,8 @@ module ocm_bank (
 
   assign sram_wdata = (b_bist_write && !wb_valid) ? {290{b_wdata[0]}} : write_physical;
 
-  write_back_slot_free: assert property (@(posedge clk) disable iff (!pipe_rst_n)
+  // The crossbar keeps the write-back slot free. The check waits for a known reset, since the reset copy is X at power-up.
+  write_back_slot_free: assert property (@(posedge clk) disable iff (pipe_rst_n !== 1'b1)
                                          !(wb_valid && (b_sram_read || b_full_write || b_bist_write)));
 
   // ROW GROUPS

@@ -1,0 +1,42 @@
+include = "signoff/ocm_bank.limits.toml"
+design = "designs/ocm_bank.json"
+
+[files]
+synth = "build/ocm_bank/synth/ocm_bank.v"
+def = "build/ocm_bank/final/ocm_bank.def"
+gds = "build/ocm_bank/final/ocm_bank.gds"
+
+# PORT BUDGETS
+# The specification's partition port budgets (Timing budgets, Partition ports).
+[[timing.port]]
+name = "*"
+input_ns = [0.04, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# SRAM MODELS
+# The kit's behavioural model ORs each write into the old word and starts at X.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ocm_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ocm_bank_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains are stitched after placement"
