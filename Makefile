@@ -1,0 +1,62 @@
+LEVELS := ocm_bank ocm
+THREADS ?= 4
+SIGNOFF ?= signoff
+
+include tools/sim.mk
+
+.PHONY: all model unit bench mutants synth place early floorplan-check equiv ci clean
+
+all: place
+
+# PROTOCOL MODELS
+# Outside CI: the model checker is installed from the distribution by the model's own Makefile.
+model:
+	$(MAKE) -C model all
+
+# UNIT TESTS
+unit:
+	$(call unit_sim,tests/unit/ocm_entry_tb.sv,ocm_entry_tb,$(ENTRY_FILES))
+	$(call unit_sim,tests/unit/ocm_refuse_tb.sv,ocm_refuse_tb,$(REFUSE_FILES),--timescale 1ns/1ps)
+
+ENTRY_FILES := rtl/ocm_pkg.sv rtl/bank/ocm_bank_pkg.sv rtl/bank/ocm_entry_encode.sv rtl/bank/ocm_entry_check.sv \
+               rtl/bank/ocm_entry_store.sv
+# The refusal bench replaces the partition by a stub whose entry error it sets.
+REFUSE_FILES := rtl/ocm_pkg.sv rtl/common/ocm_icg.sv rtl/common/ocm_sync.sv $(sort $(wildcard rtl/top/*.sv)) \
+                tests/unit/ocm_bank_stub.sv tb/models/ICGx1_ASAP7_75t_R.sv
+
+# TESTBENCH AND MUTANTS
+bench:
+	$(SIGNOFF) run signoff/ocm_bank.toml --only lock,design,bench --out build/signoff/ocm_bank.bench
+	$(SIGNOFF) run signoff/ocm.toml --only lock,design,bench --out build/signoff/ocm.bench
+
+mutants:
+	$(SIGNOFF) run signoff/ocm_bank.toml --only mutants --out build/signoff/ocm_bank.mutants
+	$(SIGNOFF) run signoff/ocm.toml --only mutants --out build/signoff/ocm.mutants
+
+# IMPLEMENTATION
+synth:
+	$(MAKE) -f tools/flow.mk LEVEL=ocm_bank THREADS=$(THREADS) synth
+
+place:
+	$(MAKE) -f tools/flow.mk LEVEL=ocm_bank THREADS=$(THREADS) place
+	$(MAKE) -f tools/flow.mk LEVEL=ocm THREADS=$(THREADS) place
+
+# CHECKS ON THE PLACED DESIGN
+early:
+	$(SIGNOFF) run signoff/ocm_bank.toml --early build/ocm_bank/ocm_bank_placed.def --out build/signoff/ocm_bank.early
+	$(SIGNOFF) run signoff/ocm.toml --early build/ocm/ocm_placed.def --out build/signoff/ocm.early
+
+floorplan-check:
+	$(MAKE) -f tools/flow.mk LEVEL=ocm_bank floorplan-check
+	$(MAKE) -f tools/flow.mk LEVEL=ocm floorplan-check
+
+equiv:
+	$(MAKE) -f tools/flow.mk LEVEL=ocm_bank THREADS=$(THREADS) equiv
+	$(MAKE) -f tools/flow.mk LEVEL=ocm THREADS=$(THREADS) equiv
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf build/*
