@@ -155,10 +155,11 @@ Second review
        plain round robin grants client 0 first every time, so client 1 waits
        forever.
      - serious
-     - Bounded waiting. The first held request becomes the bank's waiter, and
-       nothing later to its address (or for a merge entry) is granted before
-       it.
-     - Murphi message model, bench run merge
+     - Bounded waiting. Held requests are served in arrival order: no later
+       request to a held request's address, or for the merge entries it waits
+       for, is granted before it. A single waiter register per bank was
+       tried first and failed with three clients on one address.
+     - Murphi message and pipeline models, bench run merge
    * - S3
      - A restore after power-up or scan opens the memory on undefined contents
        and check bits.
@@ -173,8 +174,9 @@ Second review
      - SEC-DED on every entry, corrected every cycle. An uncorrectable entry
        makes the crossbar refuse client and scrub accesses to the bank
        (status 3) and raises ``err_repair``.
-     - repair-entry unit test (tests/unit/ocm_entry_tb.sv), since the
-       top-level testbench cannot upset a flop inside the design
+     - repair-entry unit test (tests/unit/ocm_entry_tb.sv) and refusal unit
+       test (tests/unit/ocm_refuse_tb.sv, the real top over a partition stub),
+       since the top-level testbench cannot upset a flop inside the design
    * - S5
      - The bank returned one syndrome, so when two codewords of a word failed
        the scrubber could not classify the second.

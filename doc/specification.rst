@@ -265,16 +265,21 @@ client 3 streams reads to other addresses of the bank. Each time the
 write-back of client 0 passes, the round robin stands after client 3 and grants
 client 0 before client 1.
 
-Each bank therefore keeps one waiter register with a client and an address. The
-first client request that is held by the hazard rule or for lack of a merge
-entry becomes the waiter. Until the waiter is granted:
+Each bank therefore serves requests that conflict with a held one in arrival
+order. The crossbar records, for every pair of waiting port heads, which one
+arrived first, and for every head whether it has been held since it arrived,
+by the hazard rule or for lack of a merge entry. A head is not granted while an
+older head on the same bank that has been held
 
-* no other request to the waiter's address is granted, and
-* if the waiter is a merge write held for lack of an entry, no other merge
-  write to that bank is granted.
+* targets the same address and was held by the hazard rule, or
+* was held for lack of a merge entry, and the head is a merge write itself.
 
-The engine's requests obey the same rule. Once the waiter's condition clears
-it competes in the round robin as usual, so its wait is bounded.
+Heads that arrive in the same cycle are not ordered against each other. The
+engine's request counts as later than every head that is already waiting, so
+it never passes a held client request either, but it does not hold back client
+requests. A held request is therefore passed only by requests to other
+addresses of the bank, and its wait is bounded by the merge writes already in
+flight ahead of it.
 
 Scrub priority
 ~~~~~~~~~~~~~~
@@ -420,12 +425,49 @@ each entry is stored with SEC-DED check bits and checked every cycle:
 Entry check code
 ^^^^^^^^^^^^^^^^
 
-The entry is protected by an extended Hamming code of 6 check bits over the 21
-entry bits (5 Hamming check bits and one overall parity bit).
+The entry is stored as 27 bits ``{p, c[4:0], e[20:0]}``: the 21 entry bits
+``e``, five Hamming check bits ``c`` and an overall parity bit ``p``. Entry bit i
+takes Hamming position P(i), the i-th number from 1 to 26 that is not a power
+of two. Check bit ``c[r]`` is the XOR of the entry bits whose position has bit
+r set, and ``p`` makes the parity of all 27 bits even, so an all-zero entry is
+valid.
 
-The column table of this code is not yet given. The bank RTL fixes it, and it
-is entered here from that RTL. The repair-entry unit test checks the code
-against the table.
+======  ========  =========
+bit i   P(i)      P(i) bits
+======  ========  =========
+0       3         00011
+1       5         00101
+2       6         00110
+3       7         00111
+4       9         01001
+5       10        01010
+6       11        01011
+7       12        01100
+8       13        01101
+9       14        01110
+10      15        01111
+11      17        10001
+12      18        10010
+13      19        10011
+14      20        10100
+15      21        10101
+16      22        10110
+17      23        10111
+18      24        11000
+19      25        11001
+20      26        11010
+======  ========  =========
+
+On every cycle the check recomputes the syndrome s (five bits, the XOR of the
+stored and recomputed check bits) and the overall parity q:
+
+* s = 0 and q = 0: the entry is clean.
+* q = 1 and s at most 26: a single error. The bit at position s is flipped in
+  the stored word on the next edge (the parity bit when s = 0, check bit
+  ``c[r]`` when s = 2^r, else the entry bit with P(i) = s).
+* anything else: uncorrectable.
+
+The repair-entry unit test checks every single and double error of this code.
 
 BIST and repair
 ---------------
@@ -750,14 +792,25 @@ order during layout. A chain of 1,000 flops loads in 10 us at 100 MHz.
 Sizes
 -----
 
-We plan about 20,000 placed cells per partition and 17,000 at the top, about
-97,000 in all besides the 48 macros. The top's own pipeline already has about
-4,700 flops (2,416 in the skid buffers, 1,212 in the bank request registers and
-1,036 in the response registers), and with port buffers and spine repeaters it
-is likely to reach 21,000 to 25,000 cells. The first synthesis and placement give the real counts,
-and the planned sizes are then corrected here. They are never padded or cut.
-``MERGE_ENTRIES`` is settled at the first synthesis, within 1 to 4, and the
-merge stream rate above follows it. At most 25% of the cells may be SLVT.
+We planned about 20,000 placed cells per partition and 17,000 at the top,
+about 97,000 in all besides the 48 macros. The first synthesis and placement
+gave these counts (runs bank-p3 and top-p5 in the run table):
+
+==============  ===========  ============  =======  ==============================
+level           synthesized  placed        flops    notes
+==============  ===========  ============  =======  ==============================
+``ocm_bank``    19,131       20,481        2,824    with scan flops, 12 macros
+``ocm``         20,922       36,211        6,003    15,546 buffers after repair
+==============  ===========  ============  =======  ==============================
+
+The partition lands on its plan. The top's own pipeline has about 4,700 flops
+(2,416 in the skid buffers, 1,212 in the bank request registers and 1,036 in
+the response registers), and port buffers and the repeaters of the spine and
+the south band more than double its synthesized count. The planned size of
+the top is therefore about 36,000 placed cells, and about 118,000 in all.
+``MERGE_ENTRIES`` stays at 2. Each further entry adds about 290 flops and their
+muxes to every partition, so 2 is the count nearest the partition's plan. At
+most 25% of the cells may be SLVT.
 
 Verification
 ------------

@@ -1,0 +1,41 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too. Slack is
+setup at SS (0.63 V, 100 C) with 5% derates and 28 ps of uncertainty, in ps,
+at the stage reached, with estimated parasitics and ideal clocks before the
+clock tree. "GR" is the same analysis on global-route wires. Hold is at FF
+before any hold repair unless the stage is after the clock tree. Area is the
+die. A record in this folder explains each run whose name is linked.
+
+Partition ``ocm_bank``
+----------------------
+
+=========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
+run        stage reached          WNS         TNS           hold      overflow    DRC       cells  area (um2)
+=========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
+bank-p1a   global route           n/a         n/a           n/a       1,133       n/a       n/a    86.4 x 345.6
+bank-p1b   global route           -9.2 (GR)   -12.3 (GR)    +15.2     86          n/a       23360  86.4 x 345.6
+bank-p2    global route           -8.3 (GR)   n/a           n/a       2,590       n/a       22178  86.4 x 345.6
+bank-p3    global route           +15.6 (GR)  0             n/a       69          n/a       20481  86.4 x 345.6
+=========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
+
+* bank-p1a and bank-p1b: bank_placement_density.rst.
+* bank-p2 and bank-p3: bank_read_select.rst.
+
+Top ``ocm``
+-----------
+
+=========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
+run        stage reached          WNS         TNS           hold      overflow    DRC       cells  area (um2)
+=========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
+top-p1     global route           -59 (GR)    n/a           n/a       27,606      n/a       n/a    232.8 x 745.2
+top-p2     global route           -56 (GR)    n/a           n/a       3,754       n/a       n/a    232.8 x 745.2
+top-p3     global route           +18.7 (GR)  0             n/a       2           n/a       32355  232.8 x 745.2
+top-p4     global route           -41.4 (GR)  n/a           n/a       n/a         n/a       n/a    232.8 x 745.2
+top-p5     global route           -13.2 (GR)  n/a           +4.4      n/a         n/a       36211  232.8 x 745.2
+=========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
+
+* top-p1 to top-p3 ran on a stand-in abstract of the partition (its real pin
+  positions, estimated timing): top_grid_and_spine.rst.
+* top-p4 and top-p5 ran on the partition's own views: top_real_views.rst.
