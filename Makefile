@@ -3,8 +3,9 @@ THREADS ?= 4
 SIGNOFF ?= signoff
 
 include tools/sim.mk
+include tools/scan.mk
 
-.PHONY: all model unit bench mutants synth place early floorplan-check equiv ci clean
+.PHONY: all model unit xprop scan-sim bench mutants synth place early floorplan-check equiv ci clean
 
 all: place
 
@@ -23,6 +24,14 @@ ENTRY_FILES := rtl/ocm_pkg.sv rtl/bank/ocm_bank_pkg.sv rtl/bank/ocm_entry_encode
 # The refusal bench replaces the partition by a stub whose entry error it sets.
 REFUSE_FILES := rtl/ocm_pkg.sv rtl/common/ocm_icg.sv rtl/common/ocm_sync.sv $(sort $(wildcard rtl/top/*.sv)) \
                 tests/unit/ocm_bank_stub.sv tb/models/ICGx1_ASAP7_75t_R.sv
+
+# FOUR-STATE RESET CHECK
+xprop:
+	@$(xprop_sim)
+
+# SCAN SHIFT THROUGH EVERY CHAIN, THEN RESET AND MARCH LR
+scan-sim:
+	@$(scan_sim)
 
 # TESTBENCH AND MUTANTS
 bench:
