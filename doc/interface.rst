@@ -416,9 +416,10 @@ Client traffic
      - Held until the write-back has passed. It takes effect after the
        byte-masked write and is answered after it.
    * - A request held for its address or for a merge entry
-     - The first such request becomes the bank's waiter. No other request to
-       its address, and no other merge write to the bank if it waits for an
-       entry, is granted before it.
+     - Served in arrival order. No later request to its address, and no later
+       merge write to the bank if it waits for an entry, is granted before
+       it. Requests that reach the port heads in the same cycle are not
+       ordered.
    * - One client issues a write and then a read of one address
      - The read returns the written data, because one port's requests are
        granted in order.

@@ -226,7 +226,8 @@ A merge write granted at X-edge e reads the SRAM at e+2, is corrected at D,
 and writes the whole row back at e+6. The crossbar grants nothing to that bank
 at X-edge e+4, whose SRAM slot is e+6. A merge write holds one of the bank's
 ``MERGE_ENTRIES`` entries from its grant until its write-back has passed, so the
-crossbar counts the entry free again at X-edge e+6. Reads and full writes use
+crossbar counts the entry and the address free again at X-edge e+5. Reads and
+full writes use
 the slots in between.
 
 With these rules a stream of merge writes to distinct addresses of one bank
@@ -235,7 +236,7 @@ runs at the following rates:
 =============  =================  =======================================
 MERGE_ENTRIES  merge writes       pattern of X slots from the first grant
 =============  =================  =======================================
-1              1 per 6 cycles     grant, three waiting, one reserved, one waiting
+1              1 per 5 cycles     grant, three waiting, one reserved
 2              1 per 3 cycles     two grants, two waiting, two reserved
 3              3 per 7 cycles     three grants, one waiting, three reserved
 4              1 per 2 cycles     four grants, four reserved
@@ -286,7 +287,8 @@ Scrub priority
 
 A scrub read joins the round robin of its bank only when no client requests
 that bank. After it has waited ``SCRUB_STARVE_CYCLES`` (64) cycles it takes the
-bank's next grantable slot ahead of the clients. The hazard hold and the waiter
+bank's next grantable slot ahead of the clients. The hazard hold and the
+arrival order of held requests
 rule still apply to it.
 
 Refused banks
@@ -721,7 +723,7 @@ We plan with 0.75 ns of logic and wire in a flop stage and 0.6 ns after an
 SRAM, and keep the rest for clock skew. The stages that carry risk are:
 
 * X, with a 10-bit compare against each bank's in-flight merge addresses, the
-  waiter rule, a five-way round robin, the grant broadcast to 303 bit slices
+  arrival order of held requests, a five-way round robin, the grant broadcast to 303 bit slices
   across the band and a 5:1 mux, estimated at 0.65 to 0.7 ns.
 * B and O for the far pair, with about 700 um of repeated M5 or M7 wire.
 * The merge write-back, with merge and encoder from D into the write-back
@@ -826,16 +828,44 @@ either outcome where this document says the order is free.
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The ordering protocol is model-checked in Murphi before the crossbar and bank
-control RTL are written, and ``make model`` runs the models outside CI:
+The ordering protocol is model-checked in Murphi, and ``make model`` runs the
+models outside CI. The models came before the crossbar and bank control RTL.
+They then took the arrival-order rule that the RTL adopted, and now check the
+rule as built:
 
-* The message model covers the clients, the crossbar and one bank at the
-  smallest size where requests collide. A message that a state does not expect
-  is an error. It checks data, order, deadlock and that a held request is
-  granted (the bounded waiting rule).
-* The pipeline model follows one bank cycle by cycle, with the merge entries,
-  the crossbar's in-flight addresses, the waiter, the reserved write-back slot
-  and scrub write-backs.
+* The message model covers two clients, a third requester, the crossbar and
+  one bank with two addresses and 1-bit data, untimed. A message that a state
+  does not expect is an error. It checks data in grant order, one response per
+  request in request order, the entry count and deadlock.
+* The pipeline model follows one bank cycle by cycle from grant to SRAM write,
+  with the merge entries, the crossbar's in-flight addresses, the held flags
+  and arrival order, the reserved write-back slot and scrub write-backs. It
+  also checks how long a request waits as a port head.
+
+==========================  ============  =========  =======================
+run                         states        time (s)   result
+==========================  ============  =========  =======================
+message, 1 entry            9,110,560     34         no error
+message, 2 entries          45,506,848    243        no error
+pipeline, 1 entry           1,972,716     72         no error
+pipeline, 2 entries         6,088,524     175        no error
+wait bound, 1 entry         636,971       22         at most 14 cycles
+wait bound, 2 entries       1,541,657     54         at most 17 cycles
+plain round robin           136,340       2          starves a client
+single waiter register      134,279       2          a held request passed
+==========================  ============  =========  =======================
+
+The wait bounds are exact at this size (each run fails one cycle lower) and
+hold for two clients and the engine. What had to be decided while writing
+them is stated in this document: a merge is in flight from its grant at e
+through the grant decision at e+4 and frees its entry and address at e+5, the
+bank takes its entry at B and releases it when the write-back register
+loads, nothing at all is granted at e+4, the hazard hold covers every
+requester (scrub write-backs included), and the held flags are sticky from
+the first held cycle until the grant. The models leave out four clients, other
+banks, scrub reads and their starvation counter, refused banks, the code and
+the skid buffers. The starvation of the plain round robin is a case of the
+bench run ``merge``.
 
 Testbench
 ~~~~~~~~~

@@ -6,10 +6,16 @@ const
   REQUESTER_COUNT: 3;
   ADDRESS_COUNT: 2;
   MERGE_ENTRIES: 2;
-  BOUNDED_WAITING: true;    -- false gives the plain round robin
+
+  -- crossbar variants, AGE_ORDER is the design
+  ROUND_ROBIN: 0;
+  WAITER: 1;                -- one waiter register per bank
+  AGE_ORDER: 2;
+  ARBITER: AGE_ORDER;
+  CHECK_ORDER: true;        -- no grant passes an older held head
   CHECK_DATA: true;         -- false: all data zero, for the wait check
   CHECK_WAIT: false;
-  WAIT_LIMIT: 12;           -- cycles a request may stay at the port head
+  WAIT_LIMIT: 17;           -- cycles a request may spend as port head, arrival and grant included
 
   -- merge stream to one bank, client 0 alone
   STREAM: false;
@@ -26,6 +32,7 @@ const
 
 type
   requester_t: 0..REQUESTER_COUNT - 1;
+  client_t: 0..CLIENT_COUNT - 1;
   winner_t: 0..REQUESTER_COUNT;           -- REQUESTER_COUNT: no grant
   address_t: 0..ADDRESS_COUNT - 1;
   entry_t: 0..MERGE_ENTRIES - 1;
@@ -60,9 +67,12 @@ var
   head_valid: array [requester_t] of boolean;
   head: array [requester_t] of request_t;
   watch: requester_t;       -- checker only: the requester whose wait is counted
-  wait: 0..WAIT_LIMIT;
+  wait: 0..WAIT_LIMIT - 1;
 
   -- crossbar
+  older: array [client_t] of array [requester_t] of boolean;   -- row came first, the engine has no row
+  held_hazard: array [client_t] of boolean;   -- since the head arrived
+  held_entry: array [client_t] of boolean;
   last_grant: requester_t;
   next_grant: winner_t;     -- winner() of this state, kept to speed up the guards
   in_flight: array [entry_t] of record valid: boolean; address: address_t; age: 0..3; end;
@@ -147,9 +157,27 @@ begin
   return hazard(head[r].address) | (head[r].kind = MERGE & entries_full());
 end;
 
+-- The crossbar compares only merges before the reserved slot. In the reserved
+-- slot nothing is granted, so a head that arrives then is not marked held.
+function hazard_now(r: requester_t): boolean;
+begin
+  return exists e: entry_t do
+    in_flight[e].valid & in_flight[e].age < 3 & in_flight[e].address = head[r].address
+  endexists;
+end;
+
+function behind_older(r: requester_t): boolean;
+begin
+  return exists h: client_t do
+    h != r & older[h][r]
+    & ((held_hazard[h] & head[h].address = head[r].address)
+       | (held_entry[h] & head[r].kind = MERGE))
+  endexists;
+end;
+
 function waiter_blocks(r: requester_t): boolean;
 begin
-  if !BOUNDED_WAITING | !waiter.valid | waiter.requester = r then
+  if ARBITER != WAITER | !waiter.valid | waiter.requester = r then
     return false;
   endif;
   return head[r].address = waiter.address
@@ -158,7 +186,8 @@ end;
 
 function grantable(r: requester_t): boolean;
 begin
-  return head_valid[r] & !reserved() & !blocked(r) & !waiter_blocks(r);
+  return head_valid[r] & !reserved() & !blocked(r) & !waiter_blocks(r)
+       & (ARBITER != AGE_ORDER | !behind_older(r));
 end;
 
 function winner(): winner_t;
@@ -192,6 +221,13 @@ begin
   for r: requester_t do
     head_valid[r] := false;
     undefine head[r];
+  endfor;
+  for h: client_t do
+    for r: requester_t do
+      older[h][r] := false;
+    endfor;
+    held_hazard[h] := false;
+    held_entry[h] := false;
   endfor;
   watch := watched;
   wait := 0;
@@ -260,15 +296,29 @@ ruleset input0: input_t; input1: input_t; engine_input: engine_input_t do
     k: requester_t;
     grant: operation_t;
     placed: boolean;
+    load: array [requester_t] of boolean;
   begin
-    -- X: grant and waiter capture
+    -- X: grant, held flags and waiter capture
     w := next_grant;
     grant.valid := false;
     undefine grant.request;
     undefine grant.expect;
     undefine grant.entry;
 
-    if !waiter.valid then
+    if CHECK_ORDER & w != REQUESTER_COUNT then
+      if behind_older(w) then
+        error "bounded waiting: a later request passed an older held request";
+      endif;
+    endif;
+
+    for h: client_t do
+      if (ARBITER = AGE_ORDER | CHECK_ORDER) & head_valid[h] then
+        held_hazard[h] := held_hazard[h] | hazard_now(h);
+        held_entry[h] := held_entry[h] | (head[h].kind = MERGE & entries_full());
+      endif;
+    endfor;
+
+    if ARBITER = WAITER & !waiter.valid then
       k := last_grant;
       for i: requester_t do
         k := (k + 1) % REQUESTER_COUNT;
@@ -399,7 +449,7 @@ ruleset input0: input_t; input1: input_t; engine_input: engine_input_t do
       undefine head[w];
     endif;
     if CHECK_WAIT & head_valid[watch] then
-      if wait = WAIT_LIMIT then
+      if wait = WAIT_LIMIT - 1 then
         error "bounded waiting: a request waited too long at the port head";
       endif;
       wait := wait + 1;
@@ -407,6 +457,9 @@ ruleset input0: input_t; input1: input_t; engine_input: engine_input_t do
       wait := 0;
     endif;
 
+    load[0] := input0 != 0;
+    load[1] := input1 != 0;
+    load[ENGINE] := engine_input != 0;
     if input0 != 0 then
       head_valid[0] := true;
       head[0] := decode(input0);
@@ -422,6 +475,25 @@ ruleset input0: input_t; input1: input_t; engine_input: engine_input_t do
       head[ENGINE].enable := false;
       head[ENGINE].data := false;
     endif;
+
+    -- arrival order, heads loaded at one edge are not ordered
+    -- The design keeps its engine column while the engine is idle and rewrites
+    -- it when the engine loads. Here it is cleared, which saves states.
+    for h: client_t do
+      for r: requester_t do
+        if h = r | !head_valid[h] | !head_valid[r] | (ARBITER != AGE_ORDER & !CHECK_ORDER) then
+          older[h][r] := false;
+        elsif load[r] then
+          older[h][r] := !load[h];
+        elsif load[h] then
+          older[h][r] := false;
+        endif;
+      endfor;
+      if load[h] | !head_valid[h] then
+        held_hazard[h] := false;
+        held_entry[h] := false;
+      endif;
+    endfor;
 
     -- merge stream count
     if STREAM then

@@ -8,7 +8,12 @@ const
   OUTSTANDING: 2;           -- client 0, head included, others have one
   QUEUE_DEPTH: 4;           -- outstanding requests of all clients
   BANK_CHANNEL: 2;          -- operations between grant and bank
-  BOUNDED_WAITING: true;    -- false gives the plain round robin
+
+  -- crossbar variants, AGE_ORDER is the design
+  ROUND_ROBIN: 0;
+  WAITER: 1;                -- one waiter register per bank
+  AGE_ORDER: 2;
+  ARBITER: AGE_ORDER;
 
 -- TYPES
 
@@ -63,6 +68,8 @@ var
   pending_count: array [client_t] of outstanding_t;
   pending: array [client_t] of array [slot_t] of expected_t;
   older: array [client_t] of array [client_t] of boolean;
+  held_hazard: array [client_t] of boolean;   -- since the head arrived
+  held_entry: array [client_t] of boolean;
 
   -- crossbar
   last_grant: client_t;
@@ -106,9 +113,18 @@ begin
        | (head[c].request.kind = MERGE & entries_full());
 end;
 
+function behind_older(c: client_t): boolean;
+begin
+  return exists h: client_t do
+    h != c & older[h][c]
+    & ((held_hazard[h] & head[h].request.address = head[c].request.address)
+       | (held_entry[h] & head[c].request.kind = MERGE))
+  endexists;
+end;
+
 function waiter_blocks(c: client_t): boolean;
 begin
-  if !BOUNDED_WAITING | !waiter.valid | waiter.client = c then
+  if ARBITER != WAITER | !waiter.valid | waiter.client = c then
     return false;
   endif;
   return head[c].request.address = waiter.address
@@ -118,6 +134,7 @@ end;
 function grantable(c: client_t): boolean;
 begin
   return head[c].valid & !blocked(c) & !waiter_blocks(c)
+       & (ARBITER != AGE_ORDER | !behind_older(c))
        & to_bank_count < BANK_CHANNEL;
 end;
 
@@ -141,12 +158,18 @@ begin
 end;
 
 -- The crossbar sees every head every cycle and a merge stays in flight for
--- five cycles, so a blocked head is captured at once. The plain round robin
--- keeps the register for the check only.
+-- five cycles, so a blocked head is marked held, or captured, at once.
 procedure update_holds();
 var k: client_t;
 begin
-  if !waiter.valid then
+  for h: client_t do
+    if head[h].valid then
+      held_hazard[h] := held_hazard[h] | hazard(head[h].request.address);
+      held_entry[h] := held_entry[h] | (head[h].request.kind = MERGE & entries_full());
+    endif;
+  endfor;
+
+  if ARBITER = WAITER & !waiter.valid then
     k := last_grant;
     for i: client_t do
       k := (k + 1) % CLIENT_COUNT;
@@ -200,6 +223,8 @@ begin
     for k: client_t do
       older[c][k] := false;
     endfor;
+    held_hazard[c] := false;
+    held_entry[c] := false;
   endfor;
 
   last_grant := CLIENT_COUNT - 1;
@@ -270,12 +295,8 @@ ruleset c: client_t do
   begin
     request := head[c].request;
 
-    -- bounded waiting: the registered waiter is never passed by a later request
-    if waiter.valid & waiter.client != c & older[waiter.client][c] then
-      if request.address = waiter.address
-       | (request.kind = MERGE & waiter.merge & !hazard(waiter.address)) then
-        error "bounded waiting: a later request passed the waiter";
-      endif;
+    if behind_older(c) then
+      error "bounded waiting: a later request passed an older held request";
     endif;
 
     -- expected result in grant order
@@ -327,6 +348,8 @@ ruleset c: client_t do
       older[c][k] := false;
       older[k][c] := false;
     endfor;
+    held_hazard[c] := false;
+    held_entry[c] := false;
     last_grant := c;
 
     update_holds();

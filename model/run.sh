@@ -14,7 +14,7 @@ command -v rumur > /dev/null || { echo "$name: FAIL (rumur not installed)"; exit
 # VARIANT
 cp "$model" "$out/$name.m"
 deadlock=stuttering
-threads=0
+threads=8
 for setting in "$@"; do
   key=${setting%%=*}
   value=${setting#*=}
