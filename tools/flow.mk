@@ -129,6 +129,65 @@ place: floorplan
 	          do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing && \
 	  $(MAKE) --no-print-directory -f tools/flow.mk LEVEL=$(LEVEL) reports picture)
 
+# CLOCK TREE, ROUTING AND FINAL
+# Each stage keeps its database in the stock results folder, and its hooks
+# write their slack to the level's stage report. The tree starts from the
+# repaired placement, which the stock flow leaves beside 3_place.odb, and
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it.
+REPORTS := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
+LOGS := $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base
+STAGE_REPORT := $(BUILD_DIR)/stage_report.txt
+FINAL_DIR := $(BUILD_DIR)/final
+ROUTE_SCRIPTS := flow/scripts/stage_report.tcl
+CTS_ARGS := -sink_clustering_enable -repair_clock_nets $(if $(CLOCK_SKEW_LIMIT),-max_skew $(CLOCK_SKEW_LIMIT))
+STAGE_SLACK = { for step in cts global_route detail_route final; do \
+                  cat $(REPORTS)/slack_$$step.txt 2>/dev/null; \
+                done > $(STAGE_REPORT); cat $(STAGE_REPORT); }
+
+.PHONY: cts global-route route final
+
+cts: place
+	$(call stage,cts,$(STAMPS)/place $(DESIGN_CONFIG) $(CONFIG_FILES) $(ROUTE_SCRIPTS),\
+	  $(CTS_ARGS) $(TOOL_VERSIONS),\
+	  rm -rf $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_* $(REPORTS)/slack_*.txt $(FINAL_DIR) && \
+	  cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb && \
+	  $(ORFS) CTS_ARGS='$(CTS_ARGS)' do-cts > /dev/null && \
+	  $(STAGE_SLACK))
+
+# laypnr's global route can end with overflow left on edges that still have
+# free tracks below the layer adjustment (GRT-9010), also in the incremental
+# reroutes after repairs. The stage fails on any overflow left by the last full
+# route or by a reroute after it.
+global-route: cts
+	$(call stage,global-route,$(STAMPS)/cts $(DESIGN_CONFIG) $(CONFIG_FILES) $(ROUTE_SCRIPTS),\
+	  $(TOOL_VERSIONS),\
+	  rm -rf $(RESULTS)/5_* $(RESULTS)/6_* $(REPORTS)/slack_detail_route.txt $(REPORTS)/slack_final.txt $(FINAL_DIR) && \
+	  $(ORFS) do-5_1_grt > /dev/null && \
+	  $(STAGE_SLACK) && \
+	  awk '/Final congestion report/ { report = 1 } \
+	       report && /^Total/ { overflow = $$NF; report = 0 } \
+	       /GRT-9010/ { for (i = 1; i < NF; i++) if ($$i == "by") overflow += $$(i + 1) } \
+	       END { print "global route overflow: " overflow; exit overflow > 0 }' $(LOGS)/5_1_grt.log)
+
+route: global-route
+	$(call stage,route,$(STAMPS)/global-route $(DESIGN_CONFIG) $(CONFIG_FILES),\
+	  $(TOOL_VERSIONS),\
+	  rm -rf $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_* $(REPORTS)/slack_final.txt $(FINAL_DIR) && \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null && \
+	  $(STAGE_SLACK))
+
+# The GDS is streamed from the final DEF with the platform's layer map, cells
+# kept as instances. The SRAM macros have no layout and stay empty.
+final: route
+	$(call stage,final,$(STAMPS)/route $(DESIGN_CONFIG) $(CONFIG_FILES) $(ROUTE_SCRIPTS),\
+	  $(TOOL_VERSIONS),\
+	  rm -rf $(RESULTS)/6_* $(FINAL_DIR) && mkdir -p $(FINAL_DIR) && \
+	  $(ORFS) do-finish > /dev/null && $(ORFS) do-gds > /dev/null && \
+	  for kind in odb def gds v spef; do \
+	    cp $(RESULTS)/6_final.$$kind $(FINAL_DIR)/$(DESIGN_NAME).$$kind || exit 1; \
+	  done && \
+	  $(STAGE_SLACK))
+
 # PARTITION VIEWS
 # The abstract and one Liberty model per corner, each corner in a session of
 # its own: with several corners loaded, the fast model got the slow
@@ -137,10 +196,10 @@ place: floorplan
 # in the work folder, so that the constraints source the copies there.
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEWS_WORK := build/views_work/$(LEVEL)
-VIEWS_SOURCE ?= 3_6_place_repair_timing
+VIEWS_SOURCE ?= 6_final
 VIEW_CORNERS := slow fast typical
 
-views: place
+views: $(if $(filter 6_final,$(VIEWS_SOURCE)),final,place)
 	$(call stage,views,$(RESULTS)/$(VIEWS_SOURCE).odb $(SDC_FILES) $(DESIGN_CONFIG) flow/scripts/views.tcl,\
 	  $(VIEWS_SOURCE) $(VIEW_CORNERS) $(TOOL_VERSIONS),\
 	  rm -rf $(VIEWS_WORK) $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK)/constraints $(VIEWS_DIR) && \
