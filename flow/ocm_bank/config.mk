@@ -29,15 +29,18 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 # FLOORPLAN
 # Width: from the west edge 16.72 + 5 + 16.72 + 5 + 8.93 um of macros and
 # channels, a 3 um row halo and a 31 um logic column, 1600 sites in all.
-# Height: four 84 um row-group bands and 4.8 um above and below, which is 64
-# strap pitches of 5.4 um and 1280 rows. Macros (12,736 um2) and the cells
-# then fill about 52% of the die.
+# Height: four 84 um row-group bands 0.192 um apart and 4.512 um above and
+# below, which is 64 strap pitches of 5.4 um and 1280 rows. Macros
+# (12,736 um2) and the cells then fill about 52% of the die.
 export DIE_AREA = 0 0 86.4 345.6
 export CORE_AREA = 0 0 86.4 345.6
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/floorplan.tcl
 export MACRO_CHANNEL = 5
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/macro_place.tcl
+# Bands stand 0.192 um apart, because abutting macros put a pin of the upper
+# one within spacing of the lower one's obstruction.
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/macro_gap.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 3
@@ -48,7 +51,10 @@ export PDN_PIN_LAYER = M6
 # of 0.2 at SS the worst drop was 1.4% at the full pitch, 0.9% at half and
 # 0.4% at a quarter, but a quarter left the global route 1,000 tracks short.
 export PDN_COLUMN_DIVISION = 2
-export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
+# The same division reaches west to the large macros' rows, where the buffers
+# at the macros' pins gave the worst drop (0.83% at the full pitch).
+export PDN_GRID_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn_inner.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/pin_place.tcl
 export PIN_EDGE = east
 export PIN_LAYERS = M4 M6
@@ -80,9 +86,9 @@ export PLACE_STAGE_GROUPS = B b_* SRAM u_group* M m_* R r_* D {rsp_* d_merge_*} 
                             bist fail* allocator u_alloc.*
 
 # CLOCK TREE
-# The SRAM clock pins are taken off the clock before the tree is built and hung
-# on its nearest register leaf afterwards. Left on, the builder gave the twelve
-# macros a branch of their own, clocked apart from the flops that talk to them.
+# The SRAM clock pins are taken off the clock before the tree is built, and
+# each macro gets a buffer of its own on the register tree afterwards, so that
+# the macros are clocked with the registers that talk to them.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 # The port budgets count from the mean clock arrival, so the constraints are
@@ -92,7 +98,8 @@ export CTS_SDC_FILE = $(PROJECT_DIR)/constraints/ocm_bank_flow.sdc
 # Registers on port paths must stay within 30 ps of the mean arrival.
 CLOCK_SKEW_LIMIT = 30
 export CLOCK_WIRE_LAYER = M5
-# Flat timing at the top reads hold 4 to 6 ps worse than the block alone.
+# Flat timing at the top reads hold 4 to 6 ps worse than the block alone, and
+# the margin also covers what routing and extraction move.
 export HOLD_SLACK_MARGIN = 15
 
 # GLOBAL ROUTE
@@ -102,4 +109,6 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_grt.tcl
 # DETAILED ROUTE AND FINAL
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_report.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/final_report.tcl
+# The hooks write their own slack by stage, and the stock metrics cost about
+# half a minute a stage.
 export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,15 @@
+# ROUTER VIOLATIONS
+set count 0
+set drc_file $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $drc_file]} {
+  set channel [open $drc_file]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $channel
+}
+set file [open $::env(REPORTS_DIR)/slack_detail_route.txt w]
+puts $file "detail_route  violations $count"
+close $file
