@@ -5,9 +5,9 @@ SIGNOFF ?= signoff
 include tools/sim.mk
 include tools/scan.mk
 
-.PHONY: all model unit xprop scan-sim bench mutants synth place early floorplan-check equiv ci clean
+.PHONY: all model unit xprop scan-sim bench mutants synth partition top place early floorplan-check equiv signoff targets ci clean
 
-all: place
+all: top
 
 # PROTOCOL MODELS
 # Outside CI: the model checker is installed from the distribution by the model's own Makefile.
@@ -43,11 +43,17 @@ mutants:
 	$(SIGNOFF) run signoff/ocm.toml --only mutants --out build/signoff/ocm.mutants
 
 # IMPLEMENTATION
+# The partition is routed first, because the top is built on its views.
 synth:
 	$(MAKE) -f tools/flow.mk LEVEL=ocm_bank THREADS=$(THREADS) synth
 
-place:
-	$(MAKE) -f tools/flow.mk LEVEL=ocm_bank THREADS=$(THREADS) place
+partition:
+	$(MAKE) -f tools/flow.mk LEVEL=ocm_bank THREADS=$(THREADS) final views
+
+top: partition
+	$(MAKE) -f tools/flow.mk LEVEL=ocm THREADS=$(THREADS) final
+
+place: partition
 	$(MAKE) -f tools/flow.mk LEVEL=ocm THREADS=$(THREADS) place
 
 # CHECKS ON THE PLACED DESIGN
@@ -62,6 +68,15 @@ floorplan-check:
 equiv:
 	$(MAKE) -f tools/flow.mk LEVEL=ocm_bank THREADS=$(THREADS) equiv
 	$(MAKE) -f tools/flow.mk LEVEL=ocm THREADS=$(THREADS) equiv
+
+# SIGN-OFF
+# Both levels from synthesis to GDS, the sign-off command on each, and the
+# project's own checks. Outside CI.
+signoff:
+	scripts/signoff.sh
+
+targets:
+	python3 scripts/check_targets.py
 
 # CONTINUOUS INTEGRATION
 ci:
