@@ -18,10 +18,20 @@ bank-p1a   global route           n/a         n/a           n/a       1,133     
 bank-p1b   global route           -9.2 (GR)   -12.3 (GR)    +15.2     86          n/a       23360  86.4 x 345.6
 bank-p2    global route           -8.3 (GR)   n/a           n/a       2,590       n/a       22178  86.4 x 345.6
 bank-p3    global route           +15.6 (GR)  0             n/a       69          n/a       20481  86.4 x 345.6
+bank-c1    clock tree             -317        n/a           -431      n/a         n/a       n/a    86.4 x 345.6
+bank-c3    clock tree             -59.1       -4771         +5.8      n/a         n/a       n/a    86.4 x 345.6
+bank-c4    clock tree             -12.4       -51           -53.3     n/a         n/a       n/a    86.4 x 345.6
+bank-g1    global route           -40.0       -374          +15.0     16          n/a       n/a    86.4 x 345.6
+bank-g4    global route           -43.4       -392          +15.0     0           n/a       n/a    86.4 x 345.6
+bank-r1    sign-off               +17.95      0             +13.98    0           6         n/a    86.4 x 345.6
+bank-r3    sign-off               +19.7       0             +14.2     0           0         n/a    86.4 x 345.6
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * bank-p1a and bank-p1b: bank_placement_density.rst.
 * bank-p2 and bank-p3: bank_read_select.rst.
+* bank-c1 to bank-r3: bank_clock_tree_and_route.rst. Slack from the clock
+  tree to the global route is on the flow's constraints, where the worst
+  paths start at ``scan_en``; bank-r1 and bank-r3 are sign-off figures.
 
 Top ``ocm``
 -----------

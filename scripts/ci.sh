@@ -41,7 +41,7 @@ step floorplan_bad_case sh tests/cases/floorplan_bad.sh build/ci/ocm_bank
 
 # EARLY SIGN-OFF
 step early_ocm_bank signoff run signoff/ocm_bank.toml --early build/ci/ocm_bank/ocm_bank_placed.def --out build/signoff/ci.ocm_bank.early
-step top_synth make --no-print-directory -f tools/flow.mk LEVEL=ocm BUILD_DIR=build/ci/ocm BANK_VIEWS=build/ci/ocm_bank/views synth equiv
+step top_synth make --no-print-directory -f tools/flow.mk LEVEL=ocm BUILD_DIR=build/ci/ocm BANK_VIEWS="$(pwd)/build/ci/ocm_bank/views" synth equiv
 step early_ocm signoff run signoff/ocm.toml --early build/ci/ocm/synth/ocm.v --out build/signoff/ci.ocm.early
 
 echo "== done in $(( $(date +%s) - start )) s"
