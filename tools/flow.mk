@@ -320,5 +320,36 @@ equiv: synth
 	  $(TOOL_VERSIONS) $(EQUIV_VERSION),\
 	  $(EQUIV_COMMANDS))
 
+# FLAT TIMING
+# The level's and its partition's final netlists and parasitics in one laypnr session for each corner, setup at the
+# slow corner and hold at the fast one, by partition copy. The partition's SRAM views come from the platform.
+FLAT_BLOCK ?= ocm_bank
+FLAT_MACROS ?= fakeram_256x128 fakeram7_256x34
+FLAT_USE_VT ?= LVT RVT SLVT
+FLAT_DIR := $(BUILD_DIR)/flat_timing
+FLAT_INPUTS := $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME).spef $(FINAL_DIR)/$(DESIGN_NAME).def \
+               build/$(FLAT_BLOCK)/final/$(FLAT_BLOCK).v build/$(FLAT_BLOCK)/final/$(FLAT_BLOCK).spef
+
+.PHONY: flat-timing
+
+flat-timing:
+	@for input in $(FLAT_INPUTS); do \
+	  [ -f $$input ] || { echo "flat-timing: $$input is missing"; exit 1; }; \
+	done
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	@for corner in slow fast; do \
+	  $(ORFS) run CORNERS=$$corner ASAP7_USE_VT='$(FLAT_USE_VT)' RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/flat_timing.tcl \
+	    RUN_LOG_NAME_STEM=flat_timing_$$corner LOG_DIR=$(PROJECT_DIR)/$(FLAT_DIR) \
+	    FLAT_CORNER=$$corner FLAT_BLOCK=$(FLAT_BLOCK) FLAT_SDC=$(SDC_FILE) \
+	    FLAT_MACROS='$(FLAT_MACROS)' FLAT_TOP_DEF=$(PROJECT_DIR)/$(FINAL_DIR)/$(DESIGN_NAME).def \
+	    FLAT_TOP_NETLIST=$(PROJECT_DIR)/$(FINAL_DIR)/$(DESIGN_NAME).v \
+	    FLAT_TOP_SPEF=$(PROJECT_DIR)/$(FINAL_DIR)/$(DESIGN_NAME).spef \
+	    FLAT_BLOCK_NETLIST=$(PROJECT_DIR)/build/$(FLAT_BLOCK)/final/$(FLAT_BLOCK).v \
+	    FLAT_BLOCK_SPEF=$(PROJECT_DIR)/build/$(FLAT_BLOCK)/final/$(FLAT_BLOCK).spef \
+	    FLAT_REPORT=$(PROJECT_DIR)/$(FLAT_DIR)/flat_$$corner.txt \
+	    FLAT_PATHS=$(PROJECT_DIR)/$(FLAT_DIR)/flat_paths_$$corner.txt > /dev/null || exit 1; \
+	done
+	@cat $(FLAT_DIR)/flat_slow.txt $(FLAT_DIR)/flat_fast.txt
+
 clean:
 	rm -rf $(BUILD_DIR)
