@@ -60,3 +60,28 @@ export PLACE_STAGE_GROUPS = spine_out u_bank* X *u_arbiter.bank_req_* tags *u_ar
                             O {u_response.g_client* u_response.rsp_*} response u_response.* \
                             engine {u_engine.* u_sequencer.* u_scrubber.* u_config.* u_error_log.*} \
                             registers u_regs.*
+
+# CLOCK TREE
+# clk and aclk get a tree each. The port budgets count from the mean clock arrival, so the constraints are read again
+# once the trees stand, and repair follows in the hook.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/top_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/top_post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SDC_FILE = $(PROJECT_DIR)/constraints/ocm_func.sdc
+# Registers on port paths must stay within 30 ps of the mean arrival.
+CLOCK_SKEW_LIMIT = 30
+export CLOCK_WIRE_LAYER = M5
+# Flat timing across both levels reads hold 4 to 6 ps worse inside a partition than the partition alone.
+export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_post_grt.tcl
+
+# DETAILED ROUTE AND FINAL
+# The partitions' layout is merged into the GDS. Their SRAMs have none and stay empty.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_report.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_final.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_final_report.tcl
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/ocm_bank/final/ocm_bank.gds
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,139 @@
+# LIBRARIES AND NETLISTS
+# Both levels are read as netlists, so the partitions' own Liberty models and abstract stay out. One corner is
+# loaded in a session: setup is judged at the slow corner and hold at the fast one. The libraries must hold every
+# threshold voltage that either level uses.
+set corner $::env(FLAT_CORNER)
+set libraries [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
+foreach library $libraries {
+  if {[string match *$::env(FLAT_BLOCK)_* [file tail $library]]} continue
+  read_liberty $library
+}
+foreach macro $::env(FLAT_MACROS) {
+  read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
+}
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  if {[string match *$::env(FLAT_BLOCK)* [file tail $lef]]} continue
+  read_lef $lef
+}
+foreach macro $::env(FLAT_MACROS) {
+  read_lef $::env(PLATFORM_DIR)/lef/$macro.lef
+}
+read_verilog $::env(FLAT_BLOCK_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier $::env(DESIGN_NAME)
+
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# PARTITION COPIES
+# The copies and their orientations are taken from the top's final DEF.
+set instances {}
+set def [open $::env(FLAT_TOP_DEF)]
+while {[gets $def line] >= 0} {
+  if {[regexp "^\\s*- (\\S+) $::env(FLAT_BLOCK) .*\\) (\\S+) ;" $line -> name orientation]} {
+    lappend instances $name
+    set orientations($name) [string map {FN MY FS MX N R0 S R180 FE MX90 FW MY90 E R270 W R90} $orientation]
+  }
+  if {[string match "END COMPONENTS*" $line]} break
+}
+close $def
+set instances [lsort $instances]
+if {![llength $instances]} {
+  error "no copy of $::env(FLAT_BLOCK) in $::env(FLAT_TOP_DEF)"
+}
+
+# PARASITICS
+# The partition's parasitics hold for each placed copy, since mirroring changes no wire.
+read_spef $::env(FLAT_TOP_SPEF)
+foreach name $instances {
+  read_spef -path $name $::env(FLAT_BLOCK_SPEF)
+}
+
+# SLACK BY PARTITION COPY
+# Each endpoint counts once, with its worst path, in the group of its start and end: request (top to the copy),
+# inside the copy, response (copy to top) or top. Request, inside and response together make the read path.
+set kind [expr {$corner eq "slow" ? "max" : "min"}]
+set check [expr {$kind eq "max" ? "setup" : "hold"}]
+proc copy_of {pin instances} {
+  foreach name $instances {
+    if {[string match $name/* $pin]} {
+      return $name
+    }
+  }
+  return ""
+}
+
+set groups {}
+foreach path [find_timing_paths -path_delay $kind -group_path_count 10000000 -endpoint_path_count 1] {
+  set start_pin [get_property $path startpoint]
+  set end_pin [get_property $path endpoint]
+  set start [copy_of [get_full_name $start_pin] $instances]
+  set end [copy_of [get_full_name $end_pin] $instances]
+  if {$start eq "" && $end eq ""} {
+    set group "top"
+  } elseif {$start eq $end} {
+    set group "$end inside"
+  } elseif {$end ne ""} {
+    set group "$end request"
+  } else {
+    set group "$start response"
+  }
+  set slack [get_property $path slack]
+  if {![dict exists $groups $group] || $slack < [lindex [dict get $groups $group] 0]} {
+    set worst_path($group) [list $start_pin $end_pin]
+  }
+  if {![dict exists $groups $group]} {
+    dict set groups $group [list $slack 0.0 0 0]
+  }
+  lassign [dict get $groups $group] worst total failing count
+  set worst [expr {min($worst, $slack)}]
+  if {$slack < 0} {
+    set total [expr {$total + $slack}]
+    incr failing
+  }
+  incr count
+  dict set groups $group [list $worst $total $failing $count]
+}
+
+set report [open $::env(FLAT_REPORT) w]
+puts $report [format "FLAT %s AT %s (ps), extracted parasitics of both levels" [string toupper $check] \
+  [expr {$corner eq "slow" ? "SS" : "FF"}]]
+puts $report [format "%-12s %-6s %-10s %8s %8s %10s %8s" copy orient group ends wns tns failing]
+foreach name [concat $instances top] {
+  set parts [expr {$name eq "top" ? {{}} : {request inside response}}]
+  set all_worst 1e30
+  set all_total 0.0
+  set all_failing 0
+  foreach part $parts {
+    set group [string trim "$name $part"]
+    if {![dict exists $groups $group]} continue
+    lassign [dict get $groups $group] worst total failing count
+    puts $report [format "%-12s %-6s %-10s %8d %8.1f %10.1f %8d" $name \
+      [expr {$name eq "top" ? "-" : $orientations($name)}] [expr {$part eq "" ? "all" : $part}] \
+      $count $worst $total $failing]
+    set all_worst [expr {min($all_worst, $worst)}]
+    set all_total [expr {$all_total + $total}]
+    incr all_failing $failing
+  }
+  if {$name ne "top"} {
+    puts $report [format "%-12s %-6s %-10s %8s %8.1f %10.1f %8d" $name $orientations($name) all - \
+      $all_worst $all_total $all_failing]
+  }
+}
+close $report
+
+# WORST PATHS
+# The worst request and response path of each copy, with the clock paths at both ends.
+set paths [open $::env(FLAT_PATHS) w]
+close $paths
+foreach group [lsort [array names worst_path]] {
+  lassign $worst_path($group) start_pin end_pin
+  set paths [open $::env(FLAT_PATHS) a]
+  puts $paths "\n#### $group"
+  close $paths
+  report_checks -path_delay $kind -from $start_pin -to $end_pin -format full_clock_expanded -digits 1 \
+    -fields {slew cap fanout} >> $::env(FLAT_PATHS)
+}
