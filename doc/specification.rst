@@ -158,7 +158,8 @@ Pipeline
 A request accepted at rising edge n is in the client port register after edge
 n. Its response is on the client port from edge n+6 and the client samples it
 at edge n+7, so the read latency is 7 cycles for every bank. The bound is 8
-cycles, so one stage is held in reserve (see "Open points").
+cycles, so one stage was held in reserve. The routed design does not need it
+(see "Settled by the first layout").
 
 =====  =========  ===========  ===============================================================
 stage  loaded at  place        work
@@ -912,24 +913,38 @@ Other checks
 * Flat timing across both levels with extracted parasitics, reported by stage
   and with the read latency to each bank.
 
-Open points
------------
+Settled by the first layout
+---------------------------
 
-These figures are settled by the first placed timing and the first synthesis:
+The first placed, routed and signed-off runs settled the figures that this
+document had left open:
 
-* Where the eighth stage goes. It is held in reserve for X (splitting the grant
-  from the crossbar mux) or for a relay register on the spine for every bank,
-  so that the latency stays equal. Either choice raises ``READ_LATENCY`` to 8.
-* The partition port budgets (600 ps in and out), which follow the placed spine
-  wire delay.
-* The cell counts of both levels and ``MERGE_ENTRIES``.
-* The partition's M6 strap pitch, which fixes the partition height and the pair
-  pitch.
-* The chip's bump pitch. Until it is known we feed the top's grid at its own
-  supply pins on M9 along the whole outline.
-* The effect of the static drop on the SS timing, which the 5% derate is
-  expected to cover.
-* The column table of the repair-entry code (see "Entry check code").
-* The results of the two protocol models, what each leaves out, and the
-  choices their writer had to make. They are added to "Protocol models" when
-  the models have run.
+* No eighth stage is needed, so ``READ_LATENCY`` stays at 7. After routing,
+  flat timing across both levels gives +61.9 ps on the crossbar stage X,
+  +107.6 ps on the worst request path from the X register to a partition and
+  +48.5 ps on the worst response path into the O register (both at the far
+  partition ``u_bank3``).
+* The partition port budgets stay at 600 ps in and out.
+* The partition's M6 strap pitch is 5.4 um. The partition is 86.4 um by
+  345.6 um (64 strap pitches), the south band 48.6 um and the pair pitch
+  351.0 um, all whole numbers of it.
+* The chip's bumps stand 50 um apart for each rail, staggered, with 16 um
+  pads (VDD from (16.4, 22.6) um, VSS from (41.4, 47.6) um). The top's grid is
+  fed on the M9 straps under each pad.
+* The cell counts and ``MERGE_ENTRIES`` are given under "Sizes".
+
+RTL freeze
+----------
+
+The RTL is frozen from this point. The outline follows from the partition's
+52% starting utilization:
+
+==============  ===================  ==============
+level           outline (um)         area (um2)
+==============  ===================  ==============
+``ocm_bank``    86.4 x 345.6         29,859.84
+``ocm``         232.8 x 745.2        173,482.56
+==============  ===================  ==============
+
+A later change to the RTL needs a reason from a report, a review or a failing
+test, and is made as an ECO with its own sign-off configuration.

@@ -25,8 +25,8 @@ step() {
 mkdir -p build/ci_logs
 
 # FUNCTION
-step bench_ocm_bank signoff run signoff/ocm_bank.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci.ocm_bank
-step bench_ocm signoff run signoff/ocm.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci.ocm
+step bench_ocm_bank signoff run signoff/ocm_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci.ocm_bank
+step bench_ocm signoff run signoff/ocm.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci.ocm
 step unit make --no-print-directory unit
 step xprop make --no-print-directory xprop
 

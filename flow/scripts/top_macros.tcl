@@ -67,3 +67,21 @@ foreach {name x y orientation} [list \
   puts [format "  %s %s at %.3f %.3f" $name $orientation \
     [expr {[lindex $origin 0] / double($dbu)}] [expr {[lindex $origin 1] / double($dbu)}]]
 }
+
+# SOUTH ROW
+# The ground rail of the lowest row would run under the 2,410 south pins, which leave the grid no room for vias
+# onto it, so it would join the grid only at the die's two ends. That row is removed: no cell, tap or rail is
+# placed under the pins.
+set lowest ""
+foreach row [$block getRows] {
+  if {$lowest eq "" || [lindex [$row getOrigin] 1] < [lindex [$lowest getOrigin] 1]} {
+    set lowest $row
+  }
+}
+set lowest_y [lindex [$lowest getOrigin] 1]
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == $lowest_y} {
+    odb::dbRow_destroy $row
+  }
+}
+puts [format "South row at %.3f um removed" [expr {$lowest_y / double($dbu)}]]
