@@ -350,6 +350,8 @@ flat-timing:
 	    FLAT_PATHS=$(PROJECT_DIR)/$(FLAT_DIR)/flat_paths_$$corner.txt > /dev/null || exit 1; \
 	done
 	@cat $(FLAT_DIR)/flat_slow.txt $(FLAT_DIR)/flat_fast.txt
+	@awk '$$NF ~ /^[0-9]+$$/ && $$NF > 0 { failing += $$NF } END { if (failing) { print "flat-timing: " failing " failing endpoints"; exit 1 } }' \
+	  $(FLAT_DIR)/flat_slow.txt $(FLAT_DIR)/flat_fast.txt
 
 clean:
 	rm -rf $(BUILD_DIR)
