@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 include tools/sim.mk
 include tools/scan.mk
 
-.PHONY: all model unit xprop scan-sim bench mutants synth partition top place early floorplan-check equiv signoff targets ci clean
+.PHONY: all model unit xprop scan-sim bench mutants synth partition top place early floorplan-check flat-timing equiv signoff targets ci clean
 
 all: top
 
@@ -64,6 +64,9 @@ early:
 floorplan-check:
 	$(MAKE) -f tools/flow.mk LEVEL=ocm_bank floorplan-check
 	$(MAKE) -f tools/flow.mk LEVEL=ocm floorplan-check
+
+flat-timing:
+	$(MAKE) -f tools/flow.mk LEVEL=ocm THREADS=$(THREADS) flat-timing
 
 equiv:
 	$(MAKE) -f tools/flow.mk LEVEL=ocm_bank THREADS=$(THREADS) equiv

@@ -44,8 +44,18 @@ top-p2     global route           -56 (GR)    n/a           n/a       3,754     
 top-p3     global route           +18.7 (GR)  0             n/a       2           n/a       32355  232.8 x 745.2
 top-p4     global route           -41.4 (GR)  n/a           n/a       n/a         n/a       n/a    232.8 x 745.2
 top-p5     global route           -13.2 (GR)  n/a           +4.4      n/a         n/a       36211  232.8 x 745.2
+top-r2     global route           -11.8       -34.0         +5.3      10          n/a       n/a    232.8 x 745.2
+top-r3     global route           -118.9      -40326        +8.3      519         n/a       n/a    232.8 x 745.2
+top-r5     final                  -11.1       -56.1         +8.3      2           0         n/a    232.8 x 745.2
+top-r10    final                  -10.2       -40.8         +7.9      1           0         n/a    232.8 x 745.2
+top-r11    sign-off, part         +16.5       0             +8.5      0           0         n/a    232.8 x 745.2
+top-r12    final                  -4.5        -5.0          +8.3      0           0         n/a    232.8 x 745.2
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * top-p1 to top-p3 ran on a stand-in abstract of the partition (its real pin
   positions, estimated timing): top_grid_and_spine.rst.
 * top-p4 and top-p5 ran on the partition's own views: top_real_views.rst.
+* top-r2 to top-r12: top_clock_tree_and_route.rst. Final slack of top-r5,
+  top-r10 and top-r12 is the flow's timer; top-r11 is sign-off's. The overflow
+  of top-r5 and top-r10 was left by a global route whose detailed route was
+  run past the stage's gate by hand.

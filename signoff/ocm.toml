@@ -96,6 +96,20 @@ sdc = ["constraints/ocm_func.sdc"]
 name = "shift"
 sdc = ["constraints/ocm_shift.sdc"]
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the control port answers OKAY or SLVERR only, never EXOKAY or DECERR, so bit 0 of each response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+         "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]",
+         "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]",
+         "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "registers are word aligned, and no register has a writable bit above bit 20"
+
 # RESETS
 [[crossing]]
 scheme = "reset"
