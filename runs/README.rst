@@ -50,6 +50,7 @@ top-r5     final                  -11.1       -56.1         +8.3      2         
 top-r10    final                  -10.2       -40.8         +7.9      1           0         n/a    232.8 x 745.2
 top-r11    sign-off, part         +16.5       0             +8.5      0           0         n/a    232.8 x 745.2
 top-r12    final                  -4.5        -5.0          +8.3      0           0         n/a    232.8 x 745.2
+top-r12    sign-off               +11.9       0             +7.4      0           0         59670  232.8 x 745.2
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * top-p1 to top-p3 ran on a stand-in abstract of the partition (its real pin
@@ -58,4 +59,5 @@ top-r12    final                  -4.5        -5.0          +8.3      0         
 * top-r2 to top-r12: top_clock_tree_and_route.rst. Final slack of top-r5,
   top-r10 and top-r12 is the flow's timer; top-r11 is sign-off's. The overflow
   of top-r5 and top-r10 was left by a global route whose detailed route was
-  run past the stage's gate by hand.
+  run past the stage's gate by hand. The whole sign-off run of top-r12 is in
+  signoff_ocm.txt and that of bank-r3 in signoff_ocm_bank.txt.

@@ -1,4 +1,17 @@
 name,figure,value
+ocm,bench_read_latency_max_cycles,7
+ocm,bench_read_latency_min_cycles,7
+ocm,bench_throughput_gbps,136.46
+ocm,cell_area_um2,7487.3
+ocm,core_area_um2,173415
+ocm,die_area_um2,173483
+ocm,hold_slack_ns,0.007441
+ocm,period_ns,0.938
+ocm,power_mw,392.532
+ocm,read_latency_spread_cycles,0
+ocm,setup_slack_ns,0.011859
+ocm,synth_cells,20310
+ocm,wire_length_um,1.28314e+06
 ocm_bank,bench_read_latency_max_cycles,7
 ocm_bank,bench_read_latency_min_cycles,7
 ocm_bank,bench_throughput_gbps,136.46

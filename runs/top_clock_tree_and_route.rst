@@ -80,3 +80,21 @@ u_bank3 MY  +107.6 / +25.8 / +48.5       +173.6 / +14.7 / +213.6
 The crossbar stage X keeps +61.9 ps on extracted wires and the far response
 path +48.5 ps, so neither X nor the spine needs the reserve stage, and the
 read latency stays at 7 cycles for every bank.
+
+Whole sign-off of top-r12
+-------------------------
+
+The whole run on top-r12 (signoff_ocm.txt) passed 24 checks, among them slack
+(+11.9 ps setup at SS, +7.4 ps hold at FF), routing, DRC, LVS, the static drop
+(1.47% on VSS, 1.36% on VDD, within the top's 1.5%), gate simulation,
+coverage, mutants and levels. It failed structure, because the control port's
+constant and unread bits were not listed. They are now listed with their
+reasons in signoff/ocm.toml, and a run of that check alone passes. The timing
+audit behind the checks sdc, clocks, constrained and exceptions had not
+finished after 60 minutes, so those four did not run. They stand in
+signoff/pending, and the configuration now allows three times the time-out.
+
+Mutants left after the new tests, all within the bars: ``older_than_engine``
+of one port in ``ocm_order``, the partition's ``response_rst_n`` stuck at 1,
+``restore_previous`` in the sequencer, ``scrub_accept`` in the scrubber's
+``due``, and the reset of one arbiter's ``bank_req_valid``.

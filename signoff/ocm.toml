@@ -1,6 +1,9 @@
 include = "signoff/ocm.limits.toml"
 design = "design.json"
 
+# The timing audit of the top did not finish within the default time-out.
+patience = 3
+
 [files]
 synth = "build/ocm/synth/ocm.v"
 def = "build/ocm/final/ocm.def"
