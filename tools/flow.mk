@@ -29,11 +29,17 @@ PICTURE := doc/images/$(DESIGN_NAME)_placed.png
 PNR_DONT_USE := $(LEVEL_DONT_USE)
 SYNTH_DONT_USE := $(LEVEL_DONT_USE) SDF*
 
+# The level's hooks source these two files for the settings and the routed
+# repair that are laypnr's own commands.
+ROUTER_HOOKS := tools/hooks/router_setup.tcl tools/hooks/routed_repair.tcl
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) \
        PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=$(WORK_HOME) \
        OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
-       DONT_USE_CELLS='$(PNR_DONT_USE)'
+       DONT_USE_CELLS='$(PNR_DONT_USE)' \
+       ROUTER_SETUP_TCL=$(PROJECT_DIR)/tools/hooks/router_setup.tcl \
+       ROUTED_REPAIR_TCL=$(PROJECT_DIR)/tools/hooks/routed_repair.tcl
 
 ifeq ($(shell command -v $(SYNTH_EXE)),)
   $(error synthesis tool $(SYNTH_EXE) not found)
@@ -103,7 +109,7 @@ synth:
 # The netlist and the constraints enter the flow as the files that its own
 # synthesis step would have written.
 floorplan: synth
-	$(call stage,floorplan,$(SYNTH_NETLIST) $(SDC_FILES) $(DESIGN_CONFIG) $(CONFIG_FILES),\
+	$(call stage,floorplan,$(SYNTH_NETLIST) $(SDC_FILES) $(DESIGN_CONFIG) $(CONFIG_FILES) $(ROUTER_HOOKS),\
 	  $(TOOL_VERSIONS),\
 	  rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports && mkdir -p $(RESULTS) && \
 	  cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v && cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc && \
@@ -138,7 +144,7 @@ REPORTS := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
 LOGS := $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base
 STAGE_REPORT := $(BUILD_DIR)/stage_report.txt
 FINAL_DIR := $(BUILD_DIR)/final
-ROUTE_SCRIPTS := flow/scripts/stage_report.tcl
+ROUTE_SCRIPTS := flow/scripts/stage_report.tcl flow/scripts/scan_restitch.tcl
 CTS_ARGS := -sink_clustering_enable -repair_clock_nets $(if $(CLOCK_SKEW_LIMIT),-max_skew $(CLOCK_SKEW_LIMIT))
 STAGE_SLACK = { for step in cts global_route detail_route final; do \
                   cat $(REPORTS)/slack_$$step.txt 2>/dev/null; \
@@ -170,7 +176,7 @@ global-route: cts
 	       END { print "global route overflow: " overflow; exit overflow > 0 }' $(LOGS)/5_1_grt.log)
 
 route: global-route
-	$(call stage,route,$(STAMPS)/global-route $(DESIGN_CONFIG) $(CONFIG_FILES),\
+	$(call stage,route,$(STAMPS)/global-route $(DESIGN_CONFIG) $(CONFIG_FILES) $(ROUTER_HOOKS),\
 	  $(TOOL_VERSIONS),\
 	  rm -rf $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_* $(REPORTS)/slack_final.txt $(FINAL_DIR) && \
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null && \
