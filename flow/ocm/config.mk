@@ -79,6 +79,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_post_grt.tcl
 
 # DETAILED ROUTE AND FINAL
+# A last repair runs on the routed and extracted design. Its hold margin leaves room for the difference between the
+# flow's extraction and the sign-off's.
+export ROUTED_SETUP_MARGIN = 5
+export ROUTED_HOLD_MARGIN = 8
 # The partitions' layout is merged into the GDS. Their SRAMs have none and stay empty.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_report.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_final.tcl

@@ -107,6 +107,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_grt.tcl
 
 # DETAILED ROUTE AND FINAL
+# A last repair runs on the routed and extracted design. Its hold margin leaves room for the difference between the
+# flow's extraction and the sign-off's.
+export ROUTED_SETUP_MARGIN = 5
+export ROUTED_HOLD_MARGIN = 8
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_report.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/final_report.tcl
 # The hooks write their own slack by stage, and the stock metrics cost about

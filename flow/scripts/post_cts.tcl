@@ -121,6 +121,8 @@ foreach inst [$block getInsts] {
   puts [format "%-30s clock arrival %.1f ps" [$inst getName] [get_property $pin arrival_max]]
 }
 
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1

@@ -1,3 +1,7 @@
+# ROUTED REPAIR
+# The last violations are repaired on the routed database, by the router's own command from the tool folder.
+source $::env(ROUTED_REPAIR_TCL)
+
 # ROUTER VIOLATIONS
 set count 0
 set drc_file $::env(REPORTS_DIR)/5_route_drc.rpt

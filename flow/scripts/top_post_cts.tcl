@@ -83,6 +83,8 @@ puts [format "balance buffers: %d of %.1f ps" $added $buffer_delay]
 detailed_placement
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
