@@ -85,8 +85,13 @@ proc restitch_tail_pins {net port} {
 # CHAINS AS STITCHED
 # The first scan input keeps the net it is on, behind the port's input buffer, and the pins that lead to the scan
 # output move to the new last flop, so the port buffers stay.
+# The level's own chains come first; the scan ports after them belong to the partitions.
+set chain_count 0
+foreach {clock count} $::env(SCAN_CHAINS) {
+  incr chain_count $count
+}
 set chains {}
-for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set flops {}
   set head_net ""
