@@ -2,49 +2,103 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=""
+logs=build/ci_logs
 start=$(date +%s)
 
+# A step's result file says running until it ends, so a step that never ended
+# counts as failed. Each finished step prints its log tail under a lock,
+# because two groups of steps run side by side.
 step() {
   name=$1
   shift
-  echo "== $name ($(( $(date +%s) - start )) s)"
-  if "$@" > "build/ci_logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    tail -3 "build/ci_logs/$name.log"
+  echo "$name" >> $logs/steps
+  echo running > $logs/$name.result
+  echo "== $name started ($(( $(date +%s) - start )) s)"
+  begin=$(date +%s)
+  if "$@" > $logs/$name.log 2>&1; then
+    result=passed
+    lines=3
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    tail -25 "build/ci_logs/$name.log"
-    echo "FAILED: $name"
+    result=failed
+    lines=25
   fi
+  seconds=$(( $(date +%s) - begin ))
+  echo "$result $seconds" > $logs/$name.result
+  report=$(echo "== $name $result in $seconds s ($(( $(date +%s) - start )) s)"
+           tail -$lines $logs/$name.log
+           [ $result = passed ] || echo "FAILED: $name")
+  flock $logs/steps printf '%s\n' "$report"
 }
 
-mkdir -p build/ci_logs
+rm -rf $logs
+mkdir -p $logs
+: > $logs/steps
+
+# CORES
+# CI_CORES is what CI may take, by default the whole machine. The flow group
+# takes a quarter of it, at most the flow's default of four threads, and the
+# function group the rest.
+cores=${CI_CORES:-$(nproc)}
+flow_threads=$(( (cores + 4) / 4 ))
+[ $flow_threads -le 4 ] || flow_threads=4
+function_cores=$(( cores - flow_threads ))
+[ $function_cores -ge 1 ] || function_cores=1
+echo "== $cores cores: $function_cores for the function group, $flow_threads for the flow group"
 
 # FUNCTION
-step bench_ocm_bank signoff run signoff/ocm_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci.ocm_bank
-step bench_ocm signoff run signoff/ocm.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci.ocm
-step unit make --no-print-directory unit
-step xprop make --no-print-directory xprop
+(
+  step bench_ocm_bank signoff run signoff/ocm_bank.toml --only lock,design,bench,coverage,mutants -j $function_cores --out build/signoff/ci.ocm_bank
+  step unit make --no-print-directory unit
+  step xprop make --no-print-directory xprop
+) &
+function_group=$!
 
 # PARTITION
 # The checks run on the global placement, the floorplan check and the early
 # sign-off on the detailed placement, and the top is synthesized on the
 # partition's views of the routed database.
-step flow_ocm_bank scripts/ci_flow.sh
-step place_ocm_bank make --no-print-directory -f tools/flow.mk LEVEL=ocm_bank BUILD_DIR=build/ci/ocm_bank PICTURE=build/ci/ocm_bank_placed.png place views
-step floorplan_ocm_bank make --no-print-directory -f tools/flow.mk LEVEL=ocm_bank BUILD_DIR=build/ci/ocm_bank floorplan-check
-step floorplan_bad_case sh tests/cases/floorplan_bad.sh build/ci/ocm_bank
+(
+  export THREADS=$flow_threads
+  step flow_ocm_bank scripts/ci_flow.sh
+  step place_ocm_bank make --no-print-directory -f tools/flow.mk LEVEL=ocm_bank BUILD_DIR=build/ci/ocm_bank PICTURE=build/ci/ocm_bank_placed.png place views
+  step floorplan_ocm_bank make --no-print-directory -f tools/flow.mk LEVEL=ocm_bank BUILD_DIR=build/ci/ocm_bank floorplan-check
+  step floorplan_bad_case sh tests/cases/floorplan_bad.sh build/ci/ocm_bank
 
-# EARLY SIGN-OFF
-step early_ocm_bank signoff run signoff/ocm_bank.toml --early build/ci/ocm_bank/ocm_bank_placed.def --out build/signoff/ci.ocm_bank.early
-step top_synth make --no-print-directory -f tools/flow.mk LEVEL=ocm BUILD_DIR=build/ci/ocm BANK_VIEWS="$(pwd)/build/ci/ocm_bank/views" synth equiv
-step early_ocm signoff run signoff/ocm.toml --early build/ci/ocm/synth/ocm.v --out build/signoff/ci.ocm.early
+  # EARLY SIGN-OFF
+  step early_ocm_bank signoff run signoff/ocm_bank.toml --early build/ci/ocm_bank/ocm_bank_placed.def -j $flow_threads --out build/signoff/ci.ocm_bank.early
+  step top_synth make --no-print-directory -f tools/flow.mk LEVEL=ocm BUILD_DIR=build/ci/ocm BANK_VIEWS="$(pwd)/build/ci/ocm_bank/views" synth equiv
+  step early_ocm signoff run signoff/ocm.toml --early build/ci/ocm/synth/ocm.v -j $flow_threads --out build/signoff/ci.ocm.early
+) &
+flow_group=$!
 
+broken=""
+wait $function_group || broken="$broken function"
+wait $flow_group || broken="$broken flow"
+
+# TOP FUNCTION
+# The top's mutants take the longest and scale with cores, so this step runs
+# after both groups, on every core.
+step bench_ocm signoff run signoff/ocm.toml --only lock,design,bench,coverage,mutants -j $cores --out build/signoff/ci.ocm
+
+# SUMMARY
+passed=0
+failed=0
+failures=""
 echo "== done in $(( $(date +%s) - start )) s"
+while read -r name; do
+  read -r result seconds < $logs/$name.result
+  printf '%-20s %-8s %s s\n' "$name" "$result" "${seconds:--}"
+  if [ "$result" = passed ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+done < $logs/steps
+if [ -n "$broken" ]; then
+  echo "groups that stopped early:$broken"
+  failed=$((failed + 1))
+fi
 if [ -n "$failures" ]; then
   echo "failed steps:$failures"
 fi
