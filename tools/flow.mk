@@ -329,35 +329,72 @@ equiv: synth
 # FLAT TIMING
 # The level's and its partition's final netlists and parasitics in one laypnr session for each corner, setup at the
 # slow corner and hold at the fast one, by partition copy. The partition's SRAM views come from the platform.
+# The parasitics are the sign-off's own extraction by default (FLAT_PARASITICS=signoff), which adds its via
+# resistances to the platform's rules, or the flow's final SPEF (FLAT_PARASITICS=flow). A missing file fails, and
+# so does a SPEF older than its level's netlist, because it would then describe an earlier layout.
 FLAT_BLOCK ?= ocm_bank
 FLAT_MACROS ?= fakeram_256x128 fakeram7_256x34
 FLAT_USE_VT ?= LVT RVT SLVT
-FLAT_DIR := $(BUILD_DIR)/flat_timing
-FLAT_INPUTS := $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME).spef $(FINAL_DIR)/$(DESIGN_NAME).def \
-               build/$(FLAT_BLOCK)/final/$(FLAT_BLOCK).v build/$(FLAT_BLOCK)/final/$(FLAT_BLOCK).spef
+FLAT_CORNERS ?= slow fast
+FLAT_PARASITICS ?= signoff
+FLAT_SIGNOFF_DIR ?= build/signoff
+FLAT_DIR ?= $(BUILD_DIR)/flat_timing
+FLAT_TOP_NETLIST := $(FINAL_DIR)/$(DESIGN_NAME).v
+FLAT_BLOCK_NETLIST := build/$(FLAT_BLOCK)/final/$(FLAT_BLOCK).v
+
+flat_flow_spef = build/$(1)/final/$(1).spef
+flat_signoff_spef = $(FLAT_SIGNOFF_DIR)/$(1)/parasitics/$(2).spef
+flat_extraction = $(if $(filter flow,$(FLAT_PARASITICS)),$(flat_flow_spef),$(flat_signoff_spef))
+FLAT_TOP_SPEF_slow ?= $(call flat_extraction,$(DESIGN_NAME),SS)
+FLAT_TOP_SPEF_fast ?= $(call flat_extraction,$(DESIGN_NAME),FF)
+FLAT_BLOCK_SPEF_slow ?= $(call flat_extraction,$(FLAT_BLOCK),SS)
+FLAT_BLOCK_SPEF_fast ?= $(call flat_extraction,$(FLAT_BLOCK),FF)
+FLAT_LABEL_signoff := sign-off extraction
+FLAT_LABEL_flow := flow extraction
+
+# laypnr warns (STA-1650) for each net of a SPEF that the netlist lacks and goes on, so the warnings are counted.
+flat_session = \
+  for pair in $(FLAT_TOP_SPEF_$(1)):$(FLAT_TOP_NETLIST) $(FLAT_BLOCK_SPEF_$(1)):$(FLAT_BLOCK_NETLIST); do \
+    spef=$${pair%%:*}; netlist=$${pair\#*:}; \
+    [ -f $$spef ] || { echo "flat-timing: $$spef is missing"; exit 1; }; \
+    [ -f $$netlist ] || { echo "flat-timing: $$netlist is missing"; exit 1; }; \
+    [ $$spef -ot $$netlist ] && { echo "flat-timing: $$spef is older than $$netlist"; exit 1; }; \
+  done; \
+  log=$(abspath $(FLAT_DIR))/flat_timing_$(1).log; \
+  $(ORFS) run CORNERS=$(1) ASAP7_USE_VT='$(FLAT_USE_VT)' RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/flat_timing.tcl \
+    RUN_LOG_NAME_STEM=flat_timing_$(1) LOG_DIR=$(abspath $(FLAT_DIR)) \
+    FLAT_CORNER=$(1) FLAT_BLOCK=$(FLAT_BLOCK) FLAT_SDC=$(SDC_FILE) FLAT_MACROS='$(FLAT_MACROS)' \
+    FLAT_EXTRACTION='$(FLAT_LABEL_$(FLAT_PARASITICS))' \
+    FLAT_TOP_DEF=$(abspath $(FINAL_DIR)/$(DESIGN_NAME).def) \
+    FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF_$(1))) \
+    FLAT_BLOCK_NETLIST=$(abspath $(FLAT_BLOCK_NETLIST)) FLAT_BLOCK_SPEF=$(abspath $(FLAT_BLOCK_SPEF_$(1))) \
+    FLAT_REPORT=$(abspath $(FLAT_DIR))/flat_$(1).txt \
+    FLAT_PATHS=$(abspath $(FLAT_DIR))/flat_paths_$(1).txt > /dev/null; status=$$?; \
+  [ -f $$log ] || { echo "flat-timing: $$log is missing"; exit 1; }; \
+  unknown=$$(grep -c 'STA-1650' $$log); \
+  if [ $$status != 0 ]; then \
+    grep -E '^(unannotated|Error|\[ERROR)' $$log; echo "flat-timing: the $(1) session failed, see $$log"; exit 1; \
+  fi; \
+  if [ $$unknown != 0 ]; then \
+    grep -m 5 'STA-1650' $$log; \
+    echo "flat-timing: $$unknown nets of the parasitics are not in the netlists"; exit 1; \
+  fi;
 
 .PHONY: flat-timing
 
 flat-timing:
-	@for input in $(FLAT_INPUTS); do \
-	  [ -f $$input ] || { echo "flat-timing: $$input is missing"; exit 1; }; \
-	done
+	$(if $(filter signoff flow,$(FLAT_PARASITICS)),,\
+	  $(error FLAT_PARASITICS is '$(FLAT_PARASITICS)', use signoff or flow))
 	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
-	@for corner in slow fast; do \
-	  $(ORFS) run CORNERS=$$corner ASAP7_USE_VT='$(FLAT_USE_VT)' RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/flat_timing.tcl \
-	    RUN_LOG_NAME_STEM=flat_timing_$$corner LOG_DIR=$(PROJECT_DIR)/$(FLAT_DIR) \
-	    FLAT_CORNER=$$corner FLAT_BLOCK=$(FLAT_BLOCK) FLAT_SDC=$(SDC_FILE) \
-	    FLAT_MACROS='$(FLAT_MACROS)' FLAT_TOP_DEF=$(PROJECT_DIR)/$(FINAL_DIR)/$(DESIGN_NAME).def \
-	    FLAT_TOP_NETLIST=$(PROJECT_DIR)/$(FINAL_DIR)/$(DESIGN_NAME).v \
-	    FLAT_TOP_SPEF=$(PROJECT_DIR)/$(FINAL_DIR)/$(DESIGN_NAME).spef \
-	    FLAT_BLOCK_NETLIST=$(PROJECT_DIR)/build/$(FLAT_BLOCK)/final/$(FLAT_BLOCK).v \
-	    FLAT_BLOCK_SPEF=$(PROJECT_DIR)/build/$(FLAT_BLOCK)/final/$(FLAT_BLOCK).spef \
-	    FLAT_REPORT=$(PROJECT_DIR)/$(FLAT_DIR)/flat_$$corner.txt \
-	    FLAT_PATHS=$(PROJECT_DIR)/$(FLAT_DIR)/flat_paths_$$corner.txt > /dev/null || exit 1; \
-	done
-	@cat $(FLAT_DIR)/flat_slow.txt $(FLAT_DIR)/flat_fast.txt
-	@awk '$$NF ~ /^[0-9]+$$/ && $$NF > 0 { failing += $$NF } END { if (failing) { print "flat-timing: " failing " failing endpoints"; exit 1 } }' \
-	  $(FLAT_DIR)/flat_slow.txt $(FLAT_DIR)/flat_fast.txt
+	@$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(corner)))
+	@cat $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/flat_$(corner).txt)
+	@awk 'FNR == 1 { table = 0 } \
+	      /^copy / { table = 1; tables++; next } \
+	      table && NF == 7 && $$NF ~ /^[0-9]+$$/ { failing += $$NF } \
+	      END { if (tables != $(words $(FLAT_CORNERS))) { \
+	              print "flat-timing: " tables + 0 " slack tables, expected $(words $(FLAT_CORNERS))"; exit 1 } \
+	            if (failing) { print "flat-timing: " failing " failing endpoints"; exit 1 } }' \
+	  $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/flat_$(corner).txt)
 
 clean:
 	rm -rf $(BUILD_DIR)
