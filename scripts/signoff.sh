@@ -38,6 +38,7 @@ step unit make --no-print-directory unit
 step xprop make --no-print-directory xprop
 step scan_sim make --no-print-directory scan-sim
 step flat_timing make --no-print-directory flat-timing
+step flat_spef_bad_case sh tests/cases/flat_spef_bad.sh
 step floorplan_check make --no-print-directory floorplan-check
 step targets python3 scripts/check_targets.py
 

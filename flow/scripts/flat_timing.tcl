@@ -52,11 +52,69 @@ foreach name $instances {
   read_spef -path $name $::env(FLAT_BLOCK_SPEF)
 }
 
+# REPORT HEADER
+set kind [expr {$corner eq "slow" ? "max" : "min"}]
+set check [expr {$kind eq "max" ? "setup" : "hold"}]
+set report [open $::env(FLAT_REPORT) w]
+puts $report [format "FLAT %s AT %s (ps), %s" [string toupper $check] [expr {$corner eq "slow" ? "SS" : "FF"}] \
+  $::env(FLAT_EXTRACTION)]
+foreach {role level file} [list \
+    netlist $::env(DESIGN_NAME) $::env(FLAT_TOP_NETLIST) netlist $::env(FLAT_BLOCK) $::env(FLAT_BLOCK_NETLIST) \
+    parasitics $::env(DESIGN_NAME) $::env(FLAT_TOP_SPEF) parasitics $::env(FLAT_BLOCK) $::env(FLAT_BLOCK_SPEF)] {
+  puts $report [format "%-10s %-8s %s %s sha256 %s" $role $level $file \
+    [clock format [file mtime $file] -format "%Y-%m-%dT%H:%M:%S"] [lindex [exec sha256sum $file] 0]]
+}
+
+# ANNOTATION
+# Every net with a load must have parasitics, which also proves that the SPEF names (escapes, divider) match the
+# netlists. A driver without a load (an unused input port, a full adder's unused carry, a spare tie cell) has no
+# wire in either extraction and is left out.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set listed 0
+set found 0
+set unloaded 0
+set unannotated {}
+foreach line [split [string trimright $annotation] \n] {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count]} {
+    incr found $count
+    continue
+  }
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    error "unexpected line in the annotation report: '$line'"
+  }
+  incr listed
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$driver eq "" || $net eq ""} {
+    error "annotation report names $name, which has no net"
+  }
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads]} {
+    lappend unannotated [get_full_name $net]
+  } else {
+    incr unloaded
+  }
+}
+if {$listed != $found} {
+  error "annotation report counts $found drivers and lists $listed"
+}
+puts $report [format "annotation %d nets without parasitics, %d drivers without a load left out" \
+  [llength $unannotated] $unloaded]
+if {[llength $unannotated]} {
+  close $report
+  foreach net [lrange $unannotated 0 9] {
+    puts "unannotated net $net"
+  }
+  error "[llength $unannotated] nets with a load have no parasitics"
+}
+
 # SLACK BY PARTITION COPY
 # Each endpoint counts once, with its worst path, in the group of its start and end: request (top to the copy),
 # inside the copy, response (copy to top) or top. Request, inside and response together make the read path.
-set kind [expr {$corner eq "slow" ? "max" : "min"}]
-set check [expr {$kind eq "max" ? "setup" : "hold"}]
 proc copy_of {pin instances} {
   foreach name $instances {
     if {[string match $name/* $pin]} {
@@ -98,9 +156,6 @@ foreach path [find_timing_paths -path_delay $kind -group_path_count 10000000 -en
   dict set groups $group [list $worst $total $failing $count]
 }
 
-set report [open $::env(FLAT_REPORT) w]
-puts $report [format "FLAT %s AT %s (ps), extracted parasitics of both levels" [string toupper $check] \
-  [expr {$corner eq "slow" ? "SS" : "FF"}]]
 puts $report [format "%-12s %-6s %-10s %8s %8s %10s %8s" copy orient group ends wns tns failing]
 foreach name [concat $instances top] {
   set parts [expr {$name eq "top" ? {{}} : {request inside response}}]
