@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 include tools/sim.mk
 include tools/scan.mk
 
-.PHONY: all model unit xprop scan-sim bench mutants synth partition top place early floorplan-check flat-timing equiv signoff targets ci clean
+.PHONY: all model unit xprop scan-sim bench mutants synth partition top place early floorplan-check flat-timing equiv signoff targets pins budgets ci clean
 
 all: top
 
@@ -71,6 +71,19 @@ flat-timing:
 equiv:
 	$(MAKE) -f tools/flow.mk LEVEL=ocm_bank THREADS=$(THREADS) equiv
 	$(MAKE) -f tools/flow.mk LEVEL=ocm THREADS=$(THREADS) equiv
+
+# HAND-OFF
+# GDS, abstracts, timing models, netlists, parasitics and constraints of both levels from their final databases,
+# and the pin lists from the final DEFs. The budget note also reads the sign-off reports of the same layouts.
+.PHONY: handoff
+handoff: pins
+	$(MAKE) -f tools/handoff.mk
+
+pins:
+	python3 scripts/pin_list.py build/handoff/pins
+
+budgets:
+	python3 scripts/budgets.py
 
 # SIGN-OFF
 # Both levels from synthesis to GDS, the sign-off command on each, and the
