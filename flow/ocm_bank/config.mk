@@ -76,7 +76,8 @@ export PLACE_DENSITY = 0.35
 export SCAN_CHAINS = clk 4
 export SCAN_NO_END = *first_stage*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
+# Before the repair after placement, every port gets its buffer back where repair took it, and its net is kept.
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/port_buffers.tcl
 
 # REPORTS
 # Endpoints by pipeline stage, named by their registers and macros; the first
