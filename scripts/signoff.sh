@@ -3,45 +3,67 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-4}
-passed=0
-failed=0
-failures=""
+signoff_cores=${SIGNOFF_CORES:-8}
+logs=build/signoff_logs
 start=$(date +%s)
 
+# Each step leaves its result in a file of its own, so that steps can run side by side.
 step() {
   name=$1
   shift
-  echo "== $name ($(( $(date +%s) - start )) s)"
-  if "$@" > "build/signoff_logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    tail -3 "build/signoff_logs/$name.log"
+  echo "== $name started ($(( $(date +%s) - start )) s)"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo pass > "$logs/$name.result"
+    echo "== $name passed ($(( $(date +%s) - start )) s)"
+    tail -3 "$logs/$name.log"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    tail -25 "build/signoff_logs/$name.log"
-    echo "FAILED: $name"
+    echo fail > "$logs/$name.result"
+    echo "== $name FAILED ($(( $(date +%s) - start )) s)"
+    tail -25 "$logs/$name.log"
   fi
 }
 
-mkdir -p build/signoff_logs
+rm -rf $logs
+mkdir -p $logs
+steps=""
 
 # PARTITION
+# The partition's sign-off runs while the top is built on its views.
+steps="$steps flow_ocm_bank"
 step flow_ocm_bank make --no-print-directory -f tools/flow.mk LEVEL=ocm_bank THREADS=$threads final views
-step signoff_ocm_bank signoff run signoff/ocm_bank.toml -j $threads --out build/signoff/ocm_bank
+steps="$steps signoff_ocm_bank flow_ocm"
+step signoff_ocm_bank signoff run signoff/ocm_bank.toml --record -j $threads --out build/signoff/ocm_bank &
 
 # TOP
 step flow_ocm make --no-print-directory -f tools/flow.mk LEVEL=ocm THREADS=$threads final
-step signoff_ocm signoff run signoff/ocm.toml -j $threads --out build/signoff/ocm
+steps="$steps signoff_ocm"
+step signoff_ocm signoff run signoff/ocm.toml --record -j $signoff_cores --out build/signoff/ocm &
 
 # OWN CHECKS
+steps="$steps unit xprop scan_sim floorplan_check"
 step unit make --no-print-directory unit
 step xprop make --no-print-directory xprop
 step scan_sim make --no-print-directory scan-sim
+step floorplan_check make --no-print-directory floorplan-check
+wait
+
+# Flat timing and the targets read the sign-off's parasitics and reports.
+steps="$steps flat_timing flat_spef_bad_case targets"
 step flat_timing make --no-print-directory flat-timing
 step flat_spef_bad_case sh tests/cases/flat_spef_bad.sh
-step floorplan_check make --no-print-directory floorplan-check
 step targets python3 scripts/check_targets.py
 
+passed=0
+failed=0
+failures=""
+for name in $steps; do
+  if [ "$(cat $logs/$name.result 2>/dev/null)" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+done
 echo "== done in $(( $(date +%s) - start )) s"
 if [ -n "$failures" ]; then
   echo "failed steps:$failures"
