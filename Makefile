@@ -18,12 +18,19 @@ model:
 unit:
 	$(call unit_sim,tests/unit/ocm_entry_tb.sv,ocm_entry_tb,$(ENTRY_FILES))
 	$(call unit_sim,tests/unit/ocm_refuse_tb.sv,ocm_refuse_tb,$(REFUSE_FILES),--timescale 1ns/1ps)
+	$(call unit_sim,tests/unit/ocm_bank_tb.sv,ocm_bank_tb,$(BANK_FILES),--timescale 1ns/1ps)
 
-ENTRY_FILES := rtl/ocm_pkg.sv rtl/bank/ocm_bank_pkg.sv rtl/bank/ocm_entry_encode.sv rtl/bank/ocm_entry_check.sv \
-               rtl/bank/ocm_entry_store.sv
+# RTL may name a changed copy, as tests/cases/bench_mutants_bad.sh does.
+RTL ?= rtl
+ENTRY_FILES := $(RTL)/ocm_pkg.sv $(RTL)/bank/ocm_bank_pkg.sv $(RTL)/bank/ocm_entry_encode.sv \
+               $(RTL)/bank/ocm_entry_check.sv $(RTL)/bank/ocm_entry_store.sv
 # The refusal bench replaces the partition by a stub whose entry error it sets.
-REFUSE_FILES := rtl/ocm_pkg.sv rtl/common/ocm_icg.sv rtl/common/ocm_sync.sv $(sort $(wildcard rtl/top/*.sv)) \
+REFUSE_FILES := $(RTL)/ocm_pkg.sv $(RTL)/common/ocm_icg.sv $(RTL)/common/ocm_sync.sv $(sort $(wildcard $(RTL)/top/*.sv)) \
                 tests/unit/ocm_bank_stub.sv tb/models/ICGx1_ASAP7_75t_R.sv
+# The partition bench runs one bank on the project's SRAM models.
+BANK_FILES := $(RTL)/ocm_pkg.sv $(RTL)/bank/ocm_bank_pkg.sv $(RTL)/common/ocm_icg.sv \
+              $(filter-out $(RTL)/bank/ocm_bank_pkg.sv,$(sort $(wildcard $(RTL)/bank/*.sv))) tb/ocm_fault_pkg.sv \
+              tb/models/fakeram_256x128.sv tb/models/fakeram7_256x34.sv tb/models/ICGx1_ASAP7_75t_R.sv
 
 # FOUR-STATE RESET CHECK
 xprop:

@@ -49,6 +49,7 @@ echo "== $cores cores: $function_cores for the function group, $flow_threads for
 (
   step bench_ocm_bank signoff run signoff/ocm_bank.toml --only lock,design,bench,coverage,mutants -j $function_cores --out build/signoff/ci.ocm_bank
   step unit make --no-print-directory unit
+  step unit_mutants_case sh tests/cases/bench_mutants_bad.sh unit
   step xprop make --no-print-directory xprop
 ) &
 function_group=$!

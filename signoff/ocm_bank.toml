@@ -25,6 +25,14 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.sv"]
 
+# PARTITION BENCH
+# The top does not read the partition's rsp_valid, so its port contract after reset is checked by a bench of the
+# partition alone, on the project's SRAM models.
+[[extra_bench]]
+top = "ocm_bank_tb"
+files = ["tb/ocm_fault_pkg.sv", "tests/unit/ocm_bank_tb.sv"]
+timescale = "1ns/1ps"
+
 # MODES
 [[mode]]
 name = "func"

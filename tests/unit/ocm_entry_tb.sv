@@ -80,6 +80,36 @@ module ocm_entry_tb;
     return {^{check, data}, check, data};
   endfunction
 
+  // UPSETS IN THE STORE
+  logic [26:0] upset_value;
+
+  function automatic logic [26:0] stored_of(input int g);
+    case (g)
+      0:       return u_store.g_entry[0].stored;
+      1:       return u_store.g_entry[1].stored;
+      2:       return u_store.g_entry[2].stored;
+      default: return u_store.g_entry[3].stored;
+    endcase
+  endfunction
+
+  // Flips one stored bit between two clock edges.
+  task automatic upset(input int g, input int bit_index);
+    upset_value = stored_of(g) ^ (27'd1 << bit_index);
+    case (g)
+      0:       force u_store.g_entry[0].stored = upset_value;
+      1:       force u_store.g_entry[1].stored = upset_value;
+      2:       force u_store.g_entry[2].stored = upset_value;
+      default: force u_store.g_entry[3].stored = upset_value;
+    endcase
+    #1;
+    case (g)
+      0:       release u_store.g_entry[0].stored;
+      1:       release u_store.g_entry[1].stored;
+      2:       release u_store.g_entry[2].stored;
+      default: release u_store.g_entry[3].stored;
+    endcase
+  endtask
+
   // CLOCK
   initial begin
     clk = 1'b0;
@@ -197,6 +227,29 @@ module ocm_entry_tb;
       expect_true(entry[2] == samples[6] && !uncorrectable[2], $sformatf("corrected read, bit %0d", a));
       @(negedge clk);
       expect_true(u_store.g_entry[2].stored == stored, $sformatf("self-correction of bit %0d", a));
+    end
+
+    // store: a second upset after the first correction is corrected as well, in every group
+    for (int g = 0; g < 4; g++) begin
+      for (int a = 0; a < 27; a++) begin
+        for (int b = 0; b < 27; b++) begin
+          if (b != a) begin
+            @(negedge clk);
+            value = entry[g];
+            expect_true(stored_of(g) == reference_code(value), $sformatf("group %0d stored word clean", g));
+            upset(g, a);
+            @(negedge clk);
+            expect_true(stored_of(g) == reference_code(value), $sformatf("group %0d bit %0d corrected", g, a));
+            upset(g, b);
+            #1;
+            expect_true(entry[g] == value && !uncorrectable[g],
+                        $sformatf("group %0d bit %0d upset after bit %0d", g, b, a));
+            @(negedge clk);
+            expect_true(stored_of(g) == reference_code(value),
+                        $sformatf("group %0d bit %0d corrected after bit %0d", g, b, a));
+          end
+        end
+      end
     end
 
     // store: a double error stays until the entry is written

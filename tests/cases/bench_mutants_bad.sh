@@ -1,0 +1,86 @@
+#!/bin/sh
+# Usage: bench_mutants_bad.sh [unit|top|all]
+set -eu
+cd "$(dirname "$0")/../.."
+
+which=${1:-unit}
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+missed=0
+
+# BAD COPIES
+# A copy of rtl/ with one text of one file replaced. The text must be found.
+mutate() {
+  mkdir -p "$work/$1"
+  cp -r rtl "$work/$1/rtl"
+  python3 - "$work/$1/rtl/$2" "$3" "$4" <<'EOF'
+import sys
+path, old, new = sys.argv[1:]
+text = open(path).read()
+if text.count(old) != 1:
+    sys.exit(f"{path}: {old!r} found {text.count(old)} times")
+open(path, "w").write(text.replace(old, new))
+EOF
+}
+
+mutate entry_flip bank/ocm_entry_store.sv 'stored <= stored ^ flip;' \
+  "stored <= stored ^ flip ^ ((g == 2) ? (27'd1 << 17) : 27'd0);"
+mutate bank_rsp_valid bank/ocm_bank.sv 'rsp_valid <= r_valid;' "rsp_valid <= 1'b0;"
+mutate bank_response_reset bank/ocm_bank.sv 'response_rst_n <= rst_n;' "response_rst_n <= 1'b1;"
+mutate order_engine top/ocm_order.sv 'if (!head_next_valid[h] || head_load[h])' \
+  'if (!(head_next_valid[h] && h != 2) || head_load[h])'
+mutate restore_edge top/ocm_sequencer.sv 'restore_command && !restore_previous' \
+  'restore_command && restore_previous'
+mutate scrub_due top/ocm_scrubber.sv '!(start && scrub_accept)' '!start'
+
+# UNIT BENCHES
+# expect_unit COPY BENCH: the unit benches on the copy, and BENCH must be the one that fails.
+expect_unit() {
+  if make --no-print-directory unit RTL="$work/$1/rtl" > "$work/$1.unit.txt" 2>&1; then
+    echo "bench_mutants_bad: the unit benches passed $1"
+    missed=$((missed + 1))
+  elif ! grep -q "^$2: .*FAIL\|^ERROR: .*$2: .*FAIL\|BENCH FAIL" "$work/$1.unit.txt"; then
+    tail -5 "$work/$1.unit.txt"
+    echo "bench_mutants_bad: $1 failed, but not in $2"
+    missed=$((missed + 1))
+  else
+    echo "bench_mutants_bad: $2 fails on $1"
+  fi
+}
+
+# TOP-LEVEL BENCH
+# expect_run COPY RUN: the top-level bench built on the copy fails the run.
+expect_run() {
+  files="$work/$1/rtl/ocm_pkg.sv $work/$1/rtl/bank/ocm_bank_pkg.sv tb/ocm_fault_pkg.sv tb/ocm_ref_pkg.sv"
+  files="$files tb/models/fakeram_256x128.sv tb/models/fakeram7_256x34.sv tb/models/ICGx1_ASAP7_75t_R.sv"
+  files="$files $(ls $work/$1/rtl/common/*.sv) $(ls $work/$1/rtl/bank/*.sv | grep -v _pkg) $(ls $work/$1/rtl/top/*.sv)"
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 3 --Mdir "$work/$1.obj" \
+    --top-module ocm_tb -o bench $files tb/ocm_tb.sv > "$work/$1.build.txt" 2>&1 \
+    || { tail -5 "$work/$1.build.txt"; echo "bench_mutants_bad: $1 does not build"; exit 1; }
+  "$work/$1.obj/bench" +test=$2 +period_ns=0.938 > "$work/$1.run.txt" 2>&1 || true
+  if grep -q "^BENCH PASS" "$work/$1.run.txt"; then
+    echo "bench_mutants_bad: run $2 passed $1"
+    missed=$((missed + 1))
+  else
+    grep -m 2 "^ERROR" "$work/$1.run.txt" || true
+    echo "bench_mutants_bad: run $2 fails on $1"
+  fi
+}
+
+case $which in
+  unit|all)
+    expect_unit entry_flip ocm_entry_tb
+    expect_unit bank_rsp_valid ocm_bank_tb
+    expect_unit bank_response_reset ocm_bank_tb ;;
+esac
+case $which in
+  top|all)
+    expect_run order_engine merge
+    expect_run bank_response_reset reset_clk
+    expect_run restore_edge reset_clk
+    expect_run scrub_due scrub ;;
+esac
+
+[ $missed = 0 ] || { echo "bench_mutants_bad: $missed bad copies passed"; exit 1; }
+echo "bench_mutants_bad: passed"
