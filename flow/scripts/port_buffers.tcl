@@ -38,7 +38,9 @@ proc is_buffer {pin} {
 }
 
 set added 0
+set moved 0
 set kept 0
+set port_buffer_reach 10.0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -66,10 +68,24 @@ foreach bterm [$block getBTerms] {
   } else {
     continue
   }
-  [$bterm getNet] setDoNotTouch 1
+  set net [$bterm getNet]
+  $net setDoNotTouch 1
   incr kept
+
+  # A port net is kept from repair, so its buffer must stand at the pin. The placer put some far from it, such as
+  # the output buffers of the partitions' scan chains, which passed through the top, beside the partitions' pins.
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    lassign [pin_location $bterm] x y
+    lassign [$inst getLocation] inst_x inst_y
+    set dbu [$block getDefUnits]
+    if {abs($inst_x / double($dbu) - $x) + abs($inst_y / double($dbu) - $y) > $port_buffer_reach} {
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      incr moved
+    }
+  }
 }
-puts "port buffers added: $added, port nets kept from repair: $kept"
-if {$added} {
+puts "port buffers added: $added, moved to their pins: $moved, port nets kept from repair: $kept"
+if {$added || $moved} {
   detailed_placement
 }
