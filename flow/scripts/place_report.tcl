@@ -297,20 +297,28 @@ write_def $::env(PLACED_DEF)
 # A global route of the placed cells, with the clock still a plain net, shows
 # the crowding that the routing stages will meet and the slack on routed wires.
 source $::env(FASTROUTE_TCL)
+# The router writes the congestion report only when the route leaves markers, so an earlier file is removed first
+# and a missing one means a route without overflow.
 set congestion_file $::env(REPORTS_DIR)/3_7_congestion.rpt
+file delete $congestion_file
 global_route -allow_congestion -congestion_report_file $congestion_file
 estimate_parasitics -global_routing
 set overflow 0
 set edges 0
-set channel [open $congestion_file]
-while {[gets $channel line] >= 0} {
-  if {[regexp {congestion:(\d+)} $line -> tracks]} {
-    incr overflow $tracks
-    incr edges
+if {[file exists $congestion_file]} {
+  set channel [open $congestion_file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {congestion:(\d+)} $line -> tracks]} {
+      incr overflow $tracks
+      incr edges
+    }
   }
+  close $channel
+  set markers "overflow $overflow tracks on $edges gcell edges"
+} else {
+  set markers "no congestion markers"
 }
-close $channel
 set report [open $::env(PLACE_REPORT) a]
-puts $report [format "global route: overflow %d tracks on %d gcell edges; worst setup %.1f ps, total %.1f ps on routed wires" \
-  $overflow $edges [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $report [format "global route: %s; worst setup %.1f ps, total %.1f ps on routed wires" \
+  $markers [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 close $report
