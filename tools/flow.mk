@@ -160,20 +160,28 @@ cts: place
 	  $(ORFS) CTS_ARGS='$(CTS_ARGS)' do-cts > /dev/null && \
 	  $(STAGE_SLACK))
 
-# laypnr's global route can end with overflow left on edges that still have
-# free tracks below the layer adjustment (GRT-9010), also in the incremental
-# reroutes after repairs. The stage fails on any overflow left by the last full
-# route or by a reroute after it.
+# laypnr's global route can end with edges over the adjusted capacity that
+# still have free tracks below the layer's reserve (GRT-9010, "all have free
+# tracks"), also in the incremental reroutes after repairs. Those are counted
+# and printed apart. The stage fails on any edge over its physical tracks left
+# by the last full route or by a reroute after it.
 global-route: cts
 	$(call stage,global-route,$(STAMPS)/cts $(DESIGN_CONFIG) $(CONFIG_FILES) $(ROUTE_SCRIPTS),\
 	  $(TOOL_VERSIONS),\
 	  rm -rf $(RESULTS)/5_* $(RESULTS)/6_* $(REPORTS)/slack_detail_route.txt $(REPORTS)/slack_final.txt $(FINAL_DIR) && \
 	  $(ORFS) do-5_1_grt > /dev/null && \
 	  $(STAGE_SLACK) && \
-	  awk '/Final congestion report/ { report = 1 } \
-	       report && /^Total/ { overflow = $$NF; report = 0 } \
-	       /GRT-9010/ { for (i = 1; i < NF; i++) if ($$i == "by") overflow += $$(i + 1) } \
-	       END { print "global route overflow: " overflow; exit overflow > 0 }' $(LOGS)/5_1_grt.log)
+	  awk 'function tracks() { for (i = 1; i < NF; i++) if ($$i == "by") return $$(i + 1); return -1 } \
+	       /GRT-9010/ { count = tracks(); if (count < 0) { print "global route: unread line: " $$0; bad = 1 } \
+	                    free = /all have free tracks/; last_count = count; last_free = free; \
+	                    if (free) reserve += count; else hard += count } \
+	       /Final congestion report/ { report = 1; seen = 1 } \
+	       report && /^Total/ { total = $$NF; report = 0; \
+	                            reserve = (last_free && last_count == total) ? total : 0; hard = total - reserve; \
+	                            last_count = -1; last_free = 0 } \
+	       END { if (!seen) { print "global route: no final congestion report"; exit 1 } \
+	             print "global route overflow: " hard " tracks; " reserve " more over the reserve on edges with free tracks"; \
+	             exit bad || hard > 0 }' $(LOGS)/5_1_grt.log)
 
 route: global-route
 	$(call stage,route,$(STAMPS)/global-route $(DESIGN_CONFIG) $(CONFIG_FILES) $(ROUTER_HOOKS),\
