@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-4}
-signoff_cores=${SIGNOFF_CORES:-8}
+signoff_cores=${SIGNOFF_CORES:-10}
 logs=build/signoff_logs
 start=$(date +%s)
 

@@ -1,8 +1,9 @@
 include = "signoff/ocm.limits.toml"
 design = "design.json"
 
-# The timing audit of the top did not finish within the default time-out.
-patience = 3
+# The timing audit of the top searches from and to each of its 2,387 ports alone, before and after the path
+# exceptions, at about 1 s a search in each mode (runs/top_timing_audit.rst), which takes over an hour.
+patience = 6
 
 [files]
 synth = "build/ocm/synth/ocm.v"

@@ -42,6 +42,29 @@ proc restitch_next_flop {net} {
   return $found
 }
 
+# Buffers and inverters reachable from a net through buffers and inverters.
+proc restitch_next_buffers {net} {
+  set frontier [list $net]
+  set found {}
+  while {[llength $frontier]} {
+    set next {}
+    foreach item $frontier {
+      foreach pin [$item getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || $inst in $found} continue
+        lappend found $inst
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend next $output
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
 # Orders points greedily from a start point, nearest first.
 proc restitch_nearest_order {items start} {
   set ordered {}
@@ -64,22 +87,27 @@ proc restitch_nearest_order {items start} {
   return $ordered
 }
 
-# Buffers between a net and the scan output port, as the pins on that net that lead to it.
-proc restitch_tail_pins {net port} {
-  if {[lsearch [$net getBTerms] $port] >= 0} {
-    return [list $port]
-  }
-  set pins {}
+# The scan output port is driven by its own buffer, which drives nothing else, so its input moves to the new last
+# flop. Cells between the old last flop and that buffer can also drive logic and stay where they are.
+proc restitch_port_buffer_input {port} {
+  set net [$port getNet]
+  set drivers {}
+  set loads 0
   foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} continue
-    set inst [$pin getInst]
-    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL" && [llength [restitch_tail_pins $output $port]]} {
-      lappend pins $pin
+    if {[$pin isOutputSignal]} {
+      lappend drivers $pin
+    } else {
+      incr loads
     }
   }
-  return $pins
+  if {[llength $drivers] != 1 || $loads || [llength [$net getBTerms]] != 1} {
+    error "[$port getName] is not driven by a buffer of its own"
+  }
+  set inst [[lindex $drivers 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    error "[$port getName] is driven by [$inst getName], not a buffer"
+  }
+  return [$inst findITerm A]
 }
 
 # CHAINS AS STITCHED
@@ -108,11 +136,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend flops $flop
     set net [[$flop findITerm QN] getNet]
   }
-  set tail_pins [restitch_tail_pins $net [$block findBTerm "scan_out\[$chain\]"]]
-  if {![llength $flops] || ![llength $tail_pins]} {
+  set tail_pin [restitch_port_buffer_input [$block findBTerm "scan_out\[$chain\]"]]
+  if {![llength $flops] || [lsearch [restitch_next_buffers $net] [$tail_pin getInst]] < 0} {
     error "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
   }
-  lappend chains [list $flops $head_net $tail_pins]
+  lappend chains [list $flops $head_net $tail_pin]
 }
 if {![llength $chains]} {
   error "no scan chain found"
@@ -126,7 +154,7 @@ puts $report [format "%-6s %6s %6s %12s %12s" chain flops leaves wire_before wir
 set chain 0
 set removed 0
 foreach item $chains {
-  lassign $item flops head_net tail_pins
+  lassign $item flops head_net tail_pin
   set leaves [dict create]
   foreach flop $flops {
     dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
@@ -173,10 +201,8 @@ foreach item $chains {
     $pin connect $net
     set net [[$flop findITerm QN] getNet]
   }
-  foreach pin $tail_pins {
-    $pin disconnect
-    $pin connect $net
-  }
+  $tail_pin disconnect
+  $tail_pin connect $net
 
   puts $report [format "%-6d %6d %6d %10.0f um %10.0f um" $chain [llength $order] [dict size $leaves] \
     [expr {$wire_before / double($dbu)}] [expr {$wire_after / double($dbu)}]]
