@@ -15,15 +15,15 @@ ocm,wire_length_um,1.28314e+06
 ocm_bank,bench_read_latency_max_cycles,7
 ocm_bank,bench_read_latency_min_cycles,7
 ocm_bank,bench_throughput_gbps,136.46
-ocm_bank,cell_area_um2,3082.31
+ocm_bank,cell_area_um2,2948.67
 ocm_bank,core_area_um2,29859.8
 ocm_bank,die_area_um2,29859.8
 ocm_bank,excepted_endpoints,0
 ocm_bank,exceptions,2
-ocm_bank,hold_slack_ns,0.01419
+ocm_bank,hold_slack_ns,0.014053
 ocm_bank,period_ns,0.938
-ocm_bank,power_mw,90.2096
-ocm_bank,setup_slack_ns,0.019693
+ocm_bank,power_mw,90.3193
+ocm_bank,setup_slack_ns,0.030082
 ocm_bank,synth_cells,17099
 ocm_bank,timed_endpoints,14420
-ocm_bank,wire_length_um,407433
+ocm_bank,wire_length_um,407204
