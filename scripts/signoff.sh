@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-4}
-signoff_cores=${SIGNOFF_CORES:-10}
+signoff_cores=${SIGNOFF_CORES:-12}
 logs=build/signoff_logs
 start=$(date +%s)
 
@@ -33,9 +33,12 @@ steps="$steps flow_ocm_bank"
 step flow_ocm_bank make --no-print-directory -f tools/flow.mk LEVEL=ocm_bank THREADS=$threads final views
 steps="$steps signoff_ocm_bank flow_ocm"
 step signoff_ocm_bank signoff run signoff/ocm_bank.toml --record -j $threads --out build/signoff/ocm_bank &
+partition_signoff=$!
 
 # TOP
+# The top's power and IR checks read the partition's sign-off report, so its sign-off waits for that run.
 step flow_ocm make --no-print-directory -f tools/flow.mk LEVEL=ocm THREADS=$threads final
+wait $partition_signoff
 steps="$steps signoff_ocm"
 step signoff_ocm signoff run signoff/ocm.toml --record -j $signoff_cores --out build/signoff/ocm &
 
