@@ -789,28 +789,53 @@ clock domain and one level and holds at most about 1,000 flops:
   which reach the top as ``scan_in[8+4b+j]`` and ``scan_out[8+4b+j]`` for chain
   j of bank b.
 
-The RTL ties the scan outputs low, and the chains are stitched in placement
-order during layout. A chain of 1,000 flops loads in 10 us at 100 MHz.
+The RTL ties the scan outputs low. The chains are stitched in placement order
+after a first placement, and once the clock tree stands each chain is ordered
+again leaf by leaf, so that neighbours in a chain mostly share a leaf buffer
+and their shift paths need no hold buffers. A chain of 1,000 flops loads in
+10 us at 100 MHz.
 
 Sizes
 -----
 
 We planned about 20,000 placed cells per partition and 17,000 at the top,
-about 97,000 in all besides the 48 macros. The first synthesis and placement
-gave these counts (runs bank-p3 and top-p5 in the run table):
+about 97,000 in all besides the 48 macros. The release build (runs bank-r4 and
+top-r13, counted by scripts/cell_classes.py from the final DEFs, without
+fillers, decaps, taps and macros) gives:
 
-==============  ===========  ============  =======  ==============================
-level           synthesized  placed        flops    notes
-==============  ===========  ============  =======  ==============================
-``ocm_bank``    19,131       20,481        2,824    with scan flops, 12 macros
-``ocm``         20,922       36,211        6,003    15,546 buffers after repair
-==============  ===========  ============  =======  ==============================
+============================  ============  ============
+class                         ``ocm_bank``  ``ocm``
+============================  ============  ============
+synthesized cells             17,099        20,104
+logic                         14,136        13,547
+flops and clock gates         2,832         6,019
+setup repair buffers          2,710         10,929
+slew and wire repair buffers  20            1,128
+hold buffers                  1,800         3,436
+port buffers                  588           1,946
+clock tree                    204           294
+ties                          4             10
+placed cells                  22,294        37,309
+============================  ============  ============
 
-The partition lands on its plan. The top's own pipeline has about 4,700 flops
-(2,416 in the skid buffers, 1,212 in the bank request registers and 1,036 in
-the response registers), and port buffers and the repeaters of the spine and
-the south band more than double its synthesized count. The planned size of
-the top is therefore about 36,000 placed cells, and about 118,000 in all.
+That is 126,485 placed cells with the four copies, about 30% over the plan.
+The function itself (logic, flops and clock gates) lands on the plan, 16,968
+cells in a partition and 19,566 at the top. What sets the rest:
+
+* At the top the setup repair buffers are mostly the repeaters of the spine,
+  which carries about 2,350 wires up to 700 um to and from the far pair, and of
+  the south band. The port buffers are one for each switching port.
+* Of the top's hold buffers, 2,337 lead to flop data inputs, 405 to scan
+  inputs, 842 to other logic and 9 to ports. The input budgets allow a minimum delay of
+  0 ps, and the port buffers stand at the pins, so the paths from the inputs
+  to the client port registers need padding.
+* Of the partition's hold buffers, 421 lead to SRAM inputs, whose hold time
+  is about 50 ps at every corner, 243 to scan inputs between leaf buffers,
+  360 to flop data inputs and 786 to other logic. Ordering the chains by
+  clock leaf after the tree took them from 2,955 to 1,800.
+* The router's own noise cures, which no limit asks for, are turned off. They
+  had put 21,714 buffers on nets into and over the partitions at the top.
+
 ``MERGE_ENTRIES`` stays at 2. Each further entry adds about 290 flops and their
 muxes to every partition, so 2 is the count nearest the partition's plan. At
 most 25% of the cells may be SLVT.
@@ -919,8 +944,8 @@ Settled by the first layout
 The first placed, routed and signed-off runs settled the figures that this
 document had left open:
 
-* No eighth stage is needed, so ``READ_LATENCY`` stays at 7. After routing,
-  flat timing across both levels gives +61.9 ps on the crossbar stage X,
+* No eighth stage is needed, so ``READ_LATENCY`` stays at 7. After the first
+  routing, flat timing across both levels gave +61.9 ps on the crossbar stage X,
   +107.6 ps on the worst request path from the X register to a partition and
   +48.5 ps on the worst response path into the O register (both at the far
   partition ``u_bank3``).
@@ -932,6 +957,32 @@ document had left open:
   pads (VDD from (16.4, 22.6) um, VSS from (41.4, 47.6) um). The top's grid is
   fed on the M9 straps under each pad.
 * The cell counts and ``MERGE_ENTRIES`` are given under "Sizes".
+
+Release build
+-------------
+
+The release build is one ``make signoff`` from a clean checkout of commit
+571462f (runs bank-r5 and top-r14). Flat timing reads both levels' final
+netlists with the sign-off's parasitics, setup at SS and hold at FF, for each
+placed copy (in ps):
+
+========  ======  =================  ================  =================
+copy      orient  request (to copy)  inside the copy   response (from)
+========  ======  =================  ================  =================
+u_bank0   R0      +218.6 / +36.9     +33.6 / +14.1     +174.9 / +46.0
+u_bank1   MY      +242.6 / +48.3     +33.6 / +14.1     +161.5 / +49.8
+u_bank2   R0      +120.3 / +179.6    +33.6 / +14.1     +123.2 / +138.8
+u_bank3   MY      +102.8 / +178.5    +33.6 / +14.1     +85.8 / +135.8
+========  ======  =================  ================  =================
+
+Paths of the top alone meet with +25.5 ps of setup and +12.6 ps of hold.
+The sign-off gives +30.1 ps of setup and +14.1 ps of hold in the partition and
++9.2 ps and +12.6 ps at the top. The read latency is 7 cycles to every bank.
+The workload draws 386.5 mW in the block at the typical corner, 90.3 mW of it
+in each partition and 82.3 mW of that in its SRAMs (an estimate, which adds
+the kit's Liberty power of the SRAMs to their full-load figure). The static drop is 0.365% in the partition and
+1.417% at the top, 1.782% together. The figures that rest on the SRAMs'
+typical-only model are estimates.
 
 RTL freeze
 ----------
