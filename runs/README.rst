@@ -24,7 +24,18 @@ bank-c4    clock tree             -12.4       -51           -53.3     n/a       
 bank-g1    global route           -40.0       -374          +15.0     16          n/a       n/a    86.4 x 345.6
 bank-g4    global route           -43.4       -392          +15.0     0           n/a       n/a    86.4 x 345.6
 bank-r1    sign-off               +17.95      0             +13.98    0           6         n/a    86.4 x 345.6
-bank-r3    sign-off               +19.7       0             +14.2     0           0         n/a    86.4 x 345.6
+bank-r3    sign-off               +19.7       0             +14.2     0           0         24126  86.4 x 345.6
+bank-x1    global route           -26.5       n/a           +9.2      0           n/a       n/a    86.4 x 345.6
+bank-x2    global route           -56.7       -555.9        +14.7     0           n/a       n/a    86.4 x 345.6
+bank-x3    global route           -30.8       -370.2        +9.4      0           n/a       n/a    86.4 x 345.6
+bank-x4    final                  -24.9       -112.0        +14.3     0           0         22586  86.4 x 345.6
+bank-v1    sign-off, part         n/a         n/a           n/a       0           0         22586  86.4 x 345.6
+bank-v2    sign-off, part         +18.6       0             +14.3     0           0         22604  86.4 x 345.6
+bank-v3    global route           -16.2       -54.7         +14.5     4           n/a       n/a    86.4 x 345.6
+bank-v4    sign-off               +20.2       0             +14.0     0           0         22310  86.4 x 345.6
+bank-r4    final                  +15.7       0             +14.2     0           0         22294  86.4 x 345.6
+bank-r4    sign-off               +30.1       0             +14.1     0           0         22294  86.4 x 345.6
+bank-r5    sign-off               +30.1       0             +14.1     0           0         22294  86.4 x 345.6
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * bank-p1a and bank-p1b: bank_placement_density.rst.
@@ -32,6 +43,22 @@ bank-r3    sign-off               +19.7       0             +14.2     0         
 * bank-c1 to bank-r3: bank_clock_tree_and_route.rst. Slack from the clock
   tree to the global route is on the flow's constraints, where the worst
   paths start at ``scan_en``; bank-r1 and bank-r3 are sign-off figures.
+* bank-x1 to bank-x4 ran from bank-r3's placement to compare ways of cutting
+  hold buffers: placed_cells.rst. bank-x4 (chains ordered by clock leaf, with
+  the repair on the routed design) is the one kept; its final slack is the
+  flow's, on the flow's constraints.
+* bank-v1 to bank-v3 are builds from a clean start on the way to the release:
+  bank-v1 failed the sign-off's electrical check on one port without a
+  buffer, bank-v2 passed the sign-off's timing checks with the port buffer
+  hook, bank-v3 left four edges over the routing reserve, and bank-v4 failed
+  its whole sign-off on equivalence, the RTL comparison and gate simulation,
+  because the chain reorder had moved a shared inverter (placed_cells.rst).
+* bank-r4 is the first build of ``make signoff`` on commit 9dfcee6 from a
+  clean checkout. Its whole sign-off run gave SIGNOFF PASS, and its figures
+  are the partition's record in signoff.csv.
+* bank-r5 is the release build of ``make signoff`` on commit 571462f from a
+  clean checkout, whose script only differs in the order of the two sign-off
+  runs. Its layout is the same as bank-r4's.
 
 Top ``ocm``
 -----------
@@ -51,6 +78,21 @@ top-r10    final                  -10.2       -40.8         +7.9      1         
 top-r11    sign-off, part         +16.5       0             +8.5      0           0         n/a    232.8 x 745.2
 top-r12    final                  -4.5        -5.0          +8.3      0           0         n/a    232.8 x 745.2
 top-r12    sign-off               +11.9       0             +7.4      0           0         59670  232.8 x 745.2
+top-x1     final                  +1.2        0             +0.7      0           0         43083  232.8 x 745.2
+top-x2     final                  -27.8       -160.8        +7.4      0           0         41735  232.8 x 745.2
+top-x3     final                  +10.1       0             +13.7     0           0         42254  232.8 x 745.2
+top-v1     global route           +18.6       0             +10.8     2           n/a       n/a    232.8 x 745.2
+top-v2     global route           +13.4       0             +10.6     1           n/a       n/a    232.8 x 745.2
+top-v3     global route           -7.2        -7.2          +10.6     515         n/a       n/a    232.8 x 745.2
+top-v4     final                  +33.3       0             +12.8     0           0         36424  232.8 x 745.2
+top-v5     global route           n/a         n/a           n/a       15          n/a       n/a    232.8 x 745.2
+top-v6     final                  +8.2        0             +8.9      0           0         35462  232.8 x 745.2
+top-v7     global route           n/a         n/a           n/a       21          n/a       n/a    232.8 x 745.2
+top-v8     final                  +9.8        0             +12.2     0 (1)       0         38970  232.8 x 745.2
+top-r13    final                  +6.1        0             +12.8     0 (4)       0         37309  232.8 x 745.2
+top-r13    sign-off, part         +9.2        0             +12.6     0           n/a       37309  232.8 x 745.2
+top-r14    sign-off               +9.2        0             +12.6     0           0         37309  232.8 x 745.2
+top-r15    sign-off               running     n/a           n/a       0           n/a       37309  232.8 x 745.2
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * top-p1 to top-p3 ran on a stand-in abstract of the partition (its real pin
@@ -61,3 +103,28 @@ top-r12    sign-off               +11.9       0             +7.4      0         
   of top-r5 and top-r10 was left by a global route whose detailed route was
   run past the stage's gate by hand. The whole sign-off run of top-r12 is in
   signoff_ocm.txt and that of bank-r3 in signoff_ocm_bank.txt.
+* top-x1 to top-x3 ran from top-r12's tree with the router's noise cures off:
+  placed_cells.rst.
+* top-v1 to top-v8 are builds from a clean start on the way to the release
+  (placed_cells.rst): top-v1 left two edges over the routing reserve, top-v2
+  one with a smaller reserve on M3 and M7, top-v3 tried no reserve over the
+  spine and overflowed at the south pins, and top-v4 routed with 5% on M3.
+  top-v5 to top-v8 added the port buffer hook: its first buffers stood where
+  the router put them (top-v5, over a partition), at their pins (top-v6),
+  and among buffers that the placer had left far from their pins (top-v7,
+  ``scan_out[11]`` routed through ``u_bank0``), until every port buffer was
+  moved to its pin (top-v8). An overflow in brackets counts edges over the
+  reserve that still have free tracks, which the stage's gate prints apart.
+* top-r13 is the top of the same build of commit 9dfcee6. Its sign-off ran
+  beside the partition's, and its power and IR checks found no partition
+  report and could not run, so the run was stopped after the timing checks
+  had passed.
+* top-r14 is the release build of ``make signoff`` on commit 571462f, where
+  the top's sign-off waits for the partition's. Its timing audit finished,
+  and every item of every check passed, but the checks sdc, clocks,
+  constrained and exceptions failed on their own rows of signoff/pending,
+  which the audit's time-out in top-r12 had left and nothing now failed
+  under. The run gave SIGNOFF FAIL for that reason alone.
+* top-r15 is the top's whole sign-off run again on the same layout, with the
+  pending list removed (commit ff0daa0). The whole sign-off runs of top-r15
+  and bank-r5 are in signoff_ocm.txt and signoff_ocm_bank.txt.

@@ -1,0 +1,792 @@
+Platinum-OCM integration
+========================
+
+Platinum-OCM is a 128 KiB SRAM with SEC-DED protection, spare-column repair
+and a background scrubber, built in ASAP7 for 1.066 GHz. The chip carries four
+copies, one beside each compute cluster. The hardened top ``ocm`` holds four
+placed copies of the bank partition ``ocm_bank`` in mirrored pairs on either
+side of a north-south spine, with the client ports and the crossbar in a band
+at the south end. The design itself is described in the documents
+"Platinum-OCM specification" and "Platinum-OCM interface".
+
+The figures come from the release, the clean ``make signoff`` of commit
+571462f, in the partition's run bank-r5 and the top's run top-r14. Every
+figure names its run, as the run table of the run records ("Runs") names it,
+and appears once, in a table. The partition passed its sign-off (verdict
+PASS). The top's sign-off gave verdict FAIL. Every item that measures the
+top passed, and its four failed checks failed on an outdated list of expected
+failures (see "Sign-off results"). The layouts are the same as those of the
+earlier runs bank-r4 and top-r13, whose top sign-off was stopped.
+
+Two kinds of figure are estimates and are marked in the tables:
+
+* "est. (SRAM)" rests on the kit's SRAM Liberty model, which exists for the
+  typical corner only. The partition times it at SS and FF with a 10% derate
+  in place of the 5% OCV, and takes its power from that model plus a stated
+  full-load figure.
+* "est. (model)" rests on the partition's abstract or timing model, which the
+  top reads in place of the partition's layout and netlist.
+
+A worst case over a whole level counts as an estimate when such paths take
+part in it.
+
+Placement
+---------
+
+The block's figures:
+
+=====================  =========================================================  =======
+item                   value                                                      run
+=====================  =========================================================  =======
+outline                232.8 um x 745.2 um (173,482.56 um2), coordinates in R0    top-r14
+partitions             ``u_bank0`` (0, 48.576) R0, ``u_bank1`` (146.394, 48.576)  top-r14
+                       MY, ``u_bank2`` (0, 399.552) R0, ``u_bank3`` (146.394,
+                       399.552) MY, each 86.4 um x 345.6 um
+south band             y = 0 to 48.6 um, client ports, crossbar, responses        top-r14
+signal pins            2,410, all on the south edge                               top-r14
+pin step               0.0958 um, layers turning M3, M5, M7, so each layer has a  top-r14
+                       pin every 0.287 um, from 1 um inside each corner
+pin drive and load     inputs driven by ``BUFx2_ASAP7_75t_R``, outputs loaded     top-r14
+                       with 10 fF
+=====================  =========================================================  =======
+
+The compute clusters sit on the east and west edges, which carry no pins.
+The partitions reach both edges, and the large SRAM macros of each partition
+form its outer side, so the block has no margin of its own there.
+
+Every signal pin enters on the south edge. From west to east the edge holds
+the scan ports of ``u_bank0`` and ``u_bank2``, the data slices of bytes 0 to
+15, then client valid, write, address, ready and response status, the clocks,
+resets and error outputs, the control port, ``scan_en`` and the top's own scan
+ports, then the data slices of bytes 16 to 31 and the scan ports of
+``u_bank1`` and ``u_bank3``. A data slice holds one bit of all four clients
+(write data of clients 0 to 3, then read data of clients 0 to 3), and each byte
+starts with the four clients' byte enables. Every client's data bus is
+therefore spread over the whole south edge, and the chip must bring all four
+client buses (562 pins each) to that edge. No cell, tap or rail lies under the
+pins.
+
+Layers over the block
+~~~~~~~~~~~~~~~~~~~~~
+
+The block uses every layer over its whole outline:
+
+=========  ================================================  ===========================
+layer      use inside the block                              chip signals over the block
+=========  ================================================  ===========================
+M1, M2     cell rails and signals                            no
+M3 to M6   signals of both levels, partition grid on M5, M6  no
+M7         top signals, the spine over the partitions, and   no
+           narrow grid straps
+M8         grid straps, east-west                            east-west, between straps
+M9         grid straps, north-south, bumps land on them      no
+=========  ================================================  ===========================
+
+A chip signal may cross the block only on M8, east-west, in the gaps between
+the block's M8 straps. The kit asks 1.0 um of spacing from a 1.6 um strap along
+a parallel run longer than 1.8 um, so the alternate gaps of 3.4 um and 4.2 um
+leave about 1.4 um and 2.2 um of usable width. The M9 gaps are too narrow for
+any parallel wire. No such crossing wire was present in any analysis of the
+block (see "What was not checked"), so the chip's own crosstalk analysis must
+include it. Wires between the two clusters that need more than these tracks
+go round the block.
+
+Power grid
+----------
+
+The block has one supply pair, VDD and VSS, and no ring. The top's grid
+continues the partitions' M6 straps and carries them to M8 and M9, where the
+chip feeds it from its bumps. The chip must not draw its own M8 or M9 grid over
+the block. The layout also marks supply ports on the M8 strap ends at the west
+edge, but the sign-off did not feed the grid there.
+
+Straps of the top, in um from the block's south-west corner in R0:
+
+=====  ===========  =====  ===========================  ===============================  =======
+layer  direction    width  pitch of one net             first strap, lower or left edge  run
+=====  ===========  =====  ===========================  ===============================  =======
+M6     east-west    0.288  5.4                          on the partitions' M6 straps     top-r14
+M7     north-south  0.288  10.8, VDD and VSS 5.4 apart  VDD x = 2.556                    top-r14
+M8     east-west    1.6    10.8                         VDD y = 5.473, VSS y = 10.489    top-r14
+M9     north-south  1.6    5.4, VDD and VSS 2.7 apart   VDD x = 1.6, VSS x = 4.3         top-r14
+=====  ===========  =====  ===========================  ===============================  =======
+
+The M8 straps lie over the partitions' M6 supply straps, and the M7 straps join
+them with stacked vias only where the two cross, which leaves M7 free for the
+spine. The partitions' own grid (M1 and M2 rails, M5 and M6 straps at 5.4 um,
+supply pins on M6) is inside their layout.
+
+Feed points
+~~~~~~~~~~~
+
+The sign-off's drop analysis feeds the grid on the two or three M9 straps under
+each bump pad, with ideal supplies there. The bumps it assumes are 16 um pads
+on a 50 um pitch for each rail, VSS staggered against VDD:
+
+=====  ===============================  =======================  =====  ==============  =======
+net    bump centre x (um)               bump centre y (um)       bumps  M9 feed points  run
+=====  ===============================  =======================  =====  ==============  =======
+VDD    16.4, 66.4, 116.4, 166.4, 216.4  22.6 + 50k, k = 0 to 14  75     210             top-r14
+VSS    41.4, 91.4, 141.4, 191.4         47.6 + 50k, k = 0 to 13  56     140             top-r14
+=====  ===============================  =======================  =====  ==============  =======
+
+The chip's bump map must put bumps at these positions relative to each copy,
+or the static drop must be analysed again on the real map. The pattern is
+symmetric about the block's north-south centre line, but the drop was
+analysed in R0 only.
+
+Static drop
+~~~~~~~~~~~
+
+The specification's limit of 2% static drop, from the bump points to the
+cells, is split as 0.5% in the partition and 1.5% at the top, because the drops
+of the two levels add. At the typical corner (0.7 V, 25 C), where the drop is
+analysed, that is 3.5 mV and 10.5 mV. The analysis takes the power of the
+workload below. The package and the chip's network above the bumps are not
+part of it, and the SS timing at 0.63 V does not include any drop, so the
+chip's supply budget must cover both.
+
+==========  ====  =====  ================  ============================  ================  ===========
+level       net   limit  measured          worst at (um)                 run               basis
+==========  ====  =====  ================  ============================  ================  ===========
+partition   VDD   0.5%   0.365%, 2.55 mV   77.004, 170.37                bank-r5           est. (SRAM)
+partition   VSS   0.5%   0.280%, 1.96 mV   77.004, 170.1                 bank-r5           est. (SRAM)
+top         VDD   1.5%   1.356%, 9.49 mV   189.594, 219.573              top-r14           est. (SRAM)
+top         VSS   1.5%   1.417%, 9.92 mV   189.594, 219.189              top-r14           est. (SRAM)
+both        any   2%     1.782%, 12.48 mV  partition VDD plus top VSS    bank-r5, top-r14  est. (SRAM)
+==========  ====  =====  ================  ============================  ================  ===========
+
+The partition's coordinates are its own, in R0, and its worst points of both
+rails lie at the clock buffer of one SRAM (``u_group3``), near its spine edge.
+The top's coordinates are the block's, and its worst points of both rails lie
+over ``u_bank1``, on that copy's centre line. The sum adds the worst rail of
+each level, which overstates the drop at any one cell, because the worst
+points of the two levels lie at different places.
+
+Clocks
+------
+
+``clk`` (938 ps) and ``aclk`` (1,876 ps) must come from one source. ``aclk``
+runs at half the rate, and its rising edge coincides with every other rising
+edge of ``clk`` at the block's pins. Paths between the two are timed as
+ordinary synchronous paths, with one ``clk`` period in either direction and no
+synchronizer, so the chip must deliver both clocks in phase at the pins. The
+block's constraints take both as ideal at the pins apart from 28 ps of setup
+and 8 ps of hold uncertainty, and any phase error between the pins has to fit
+inside what the chip assigns to that uncertainty.
+
+Inside the block ``clk`` first reaches the four partition clock pins and then
+the top's registers, so that the top's registers meet the partitions'
+registers once the partition's own insertion delay is added. ``aclk`` has a
+short tree of its own, and a chain of buffers at its root brings it level with
+``clk`` at the crossing registers in the lowest part of the spine. We compared
+this balanced tree with a short tree without the chain and with a ``clk`` copy
+of the quasi-static control registers (run record "The aclk tree and the clock
+crossings", section "Conclusion"). The short tree fails setup from ``clk`` to
+``aclk`` and hold the other way, and the copy would change the frozen RTL, so
+the balanced tree is kept. The chain balances the two trees for one
+extraction only, so the crossing must be timed on the sign-off's extraction.
+
+=========================================  ========  ======  =======  ==========================
+figure                                     value     corner  run      basis
+=========================================  ========  ======  =======  ==========================
+``clk``, pin to the partition clock pins   351.4 ps  SS      top-r14  flow, tree, est. (model)
+partition, clock pin to registers (mean)   229.7 ps  SS      bank-r5  sign-off
+partition, clock pin to registers (mean)   164.9 ps  TT      bank-r5  sign-off
+partition, clock pin to registers (mean)   128.5 ps  FF      bank-r5  sign-off
+partition, clock skew                      30.0 ps   worst   bank-r5  sign-off
+``clk``, pin to the latest top register    625.9 ps  SS      top-r14  flow, routed, est. (model)
+``clk`` at the crossing registers (mean)   632.5 ps  SS      top-r14  flow, tree
+``aclk`` at the crossing registers (mean)  632.9 ps  SS      top-r14  flow, tree
+``aclk`` tree before the balance chain     162.9 to  SS      top-r14  flow, tree
+                                           163.8 ps
+``aclk`` balance chain                     26        SS      top-r14  flow, tree
+                                           buffers
+skew of the top's ``clk`` tree             8.8 ps    SS      top-r14  flow, tree
+skew of the top's ``aclk`` tree            0.9 ps    SS      top-r14  flow, tree
+``clk`` at the top's registers (mean)      604.1 ps  SS      top-r14  sign-off, est. (model)
+``clk`` at the top's registers (mean)      452.1 ps  TT      top-r14  sign-off, est. (model)
+``clk`` at the top's registers (mean)      361.8 ps  FF      top-r14  sign-off, est. (model)
+``aclk`` at the top's registers (mean)     588.2 ps  SS      top-r14  sign-off
+``aclk`` at the top's registers (mean)     427.5 ps  TT      top-r14  sign-off
+``aclk`` at the top's registers (mean)     332.8 ps  FF      top-r14  sign-off
+skew at the top's registers                21.4 ps   worst   top-r14  sign-off, est. (model)
+port registers, furthest from the mean     11.3 ps   FF      top-r14  sign-off, est. (model)
+=========================================  ========  ======  =======  ==========================
+
+The sign-off's clock figures of each level count that level's own registers
+only, not the partitions' registers or clock pins. Its mean arrivals are the
+insertion delays to which the port budgets count. The skew is the widest
+spread of arrivals of one clock, over the level's clocks, both modes and every
+corner, and the port register figure is the largest distance of a register at
+a port from the mean of its clock (``clk`` at FF). The flow's figures describe
+the tree as built. The latest register's arrival is the late one, with the 5%
+derate, and the other flow figures are the tree builder's own.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's own
+registers. After the tree is built, every external delay is referenced to the
+register whose clock arrival lies nearest the mean, at every corner. The
+partition instances are not counted in that mean. A client port budget
+therefore holds when the chip's tree clocks the client's registers at the same
+moment as the block's registers, which means that the chip's tree reaches the
+block's ``clk`` pin earlier than those client registers by the block's mean
+insertion delay (see "Clocks"). The same holds for ``aclk`` and the control
+port's master, and for the receivers of the error outputs. A client whose
+registers are clocked later than the block's takes the difference from its
+request budget and gains it on its responses, and hold moves the other way.
+
+==================================  =========  ==================  ===========  ==================
+ports                               clock      external delay max  min          left inside
+==================================  =========  ==================  ===========  ==================
+``cN_req_*`` inputs                 clk        375 ps              0            512 ps
+``cN_req_ready``                    clk        375 ps              0            453 ps
+``cN_rsp_*``                        clk        375 ps              0            453 ps
+``s_axil_*`` inputs                 aclk       938 ps              0            887 ps
+``s_axil_*`` outputs                aclk       938 ps              0            828 ps
+``err_*``                           clk        470 ps              0            358 ps
+``scan_in``, ``scan_out`` in func   clk        100 ps              0            not used
+every port in shift                 10 ns      2,500 ps            0
+==================================  =========  ==================  ===========  ==================
+
+These are the specification's budgets. The "left inside" column is the derated
+time between pin and register that the specification planned. ``rst_n`` and
+``aresetn`` have no budget. Only the wire to the first synchronizer stage is
+bounded, to one period of its clock, and no hold check applies.
+
+Every switching port has a buffer of its own, placed at its pin, and the
+repairs leave the port nets alone. The inputs therefore reach their first
+registers early, and their paths carry hold buffers for the minimum delay of
+0 ps. The block's timing at sign-off and by the flow's timer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 11 31 14 14
+
+   * - check
+     - slack
+     - worst path
+     - run
+     - basis
+   * - top, setup, SS, flow's timer
+     - +6.1 ps
+     - not named in the flow's report
+     - top-r14
+     - flow, est. (model)
+   * - top, hold, FF, flow's timer
+     - +12.8 ps
+     - not named in the flow's report
+     - top-r14
+     - flow, est. (model)
+   * - top, setup, func, SS
+     - +9.2 ps
+     - ``c2_req_be[19]`` to ``g_port[2].u_port.head_op[1]``
+     - top-r14
+     - sign-off, est. (model)
+   * - top, setup, func, TT
+     - +172.5 ps
+     - ``c3_req_be[31]`` to ``g_port[3].u_port.head_op[0]``
+     - top-r14
+     - sign-off, est. (model)
+   * - top, setup, func, FF
+     - +254.0 ps
+     - ``c3_req_be[31]`` to ``g_port[3].u_port.head_op[0]``
+     - top-r14
+     - sign-off, est. (model)
+   * - top, hold, func, SS
+     - +35.9 ps
+     - ``u_regs.cfg_write`` to ``u_regs.cfg_wstrb[2]``, a scan shift
+       path on ``aclk``
+     - top-r14
+     - sign-off, est. (model)
+   * - top, hold, func, TT
+     - +19.7 ps
+     - ``u_regs.cfg_write`` to ``u_regs.cfg_wstrb[2]``, a scan shift
+       path on ``aclk``
+     - top-r14
+     - sign-off, est. (model)
+   * - top, hold, func, FF
+     - +12.6 ps
+     - ``g_port[0].u_port.head_wdata[104]`` to ``head_wdata[99]``, a
+       scan shift path
+     - top-r14
+     - sign-off, est. (model)
+   * - top, setup, shift, SS
+     - +6,677.8 ps
+     - ``s_axil_awvalid`` to ``u_regs.s_axil_rdata[28]``
+     - top-r14
+     - sign-off, est. (model)
+   * - top, setup, shift, TT
+     - +6,929.2 ps
+     - ``s_axil_araddr[6]`` to ``u_regs.s_axil_rdata[14]``
+     - top-r14
+     - sign-off, est. (model)
+   * - top, setup, shift, FF
+     - +7,061.6 ps
+     - ``scan_in[19]`` to the ``scan_in[3]`` pin of ``u_bank2``
+     - top-r14
+     - sign-off, est. (model)
+   * - top, hold, shift, every corner
+     - as in func
+     - The same paths as in func.
+     - top-r14
+     - sign-off, est. (model)
+   * - partition, setup, func, SS
+     - +30.1 ps
+     - SRAM read data to ``r_syndrome[30]``
+     - bank-r5
+     - sign-off, est. (SRAM)
+   * - partition, hold, func, FF
+     - +14.1 ps
+     - ``u_merge.g_entry[0].wdata[214]`` to ``wdata[221]``, a scan shift
+       path
+     - bank-r5
+     - sign-off, est. (SRAM)
+
+The flow's timer reads the flow's own extraction and the partition's timing
+model, so its slack is no substitute for the sign-off's.
+
+Flat timing reads the routed netlists of both levels with the sign-off's
+extraction of each, so it also times the paths between the top and the four
+copies, which each level's sign-off sees only through budgets or the
+partition's model. Setup is timed at SS and hold at FF, and no endpoint fails
+at either corner. Each copy's paths are grouped as paths into the copy from the
+top, paths inside it and paths out of it to the top, and the table gives the
+worst copy of each group. Flat timing applies the constraints' 5% derate to the
+SRAMs as well, where the partition's sign-off uses 10%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 11 31 14 14
+
+   * - check
+     - slack
+     - worst path
+     - run
+     - basis
+   * - flat, setup, SS, top
+     - +25.5 ps
+     - ``c2_req_be[19]`` to ``g_port[2].u_port.head_op[1]``
+     - top-r14, bank-r5
+     - flat
+   * - flat, setup, SS, into a copy
+     - +102.8 ps
+     - ``g_arbiter[3].u_arbiter.bank_req_wdata[121]`` to
+       ``b_wdata[121]`` of ``u_bank3``
+     - top-r14, bank-r5
+     - flat
+   * - flat, setup, SS, inside a copy
+     - +33.6 ps
+     - ``m_read_group[11]`` to ``r_syndrome[10]``, in every copy
+     - top-r14, bank-r5
+     - flat, est. (SRAM)
+   * - flat, setup, SS, out of a copy
+     - +85.8 ps
+     - ``u_merge.g_entry[0].wdata[241]`` of ``u_bank3`` to
+       ``scan_out[23]``
+     - top-r14, bank-r5
+     - flat
+   * - flat, hold, FF, top
+     - +12.6 ps
+     - ``g_port[0].u_port.head_wdata[104]`` to ``head_wdata[99]``
+     - top-r14, bank-r5
+     - flat
+   * - flat, hold, FF, into a copy
+     - +36.9 ps
+     - ``g_arbiter[0].u_arbiter.bank_req_wdata[63]`` to
+       ``b_wdata[63]`` of ``u_bank0``
+     - top-r14, bank-r5
+     - flat
+   * - flat, hold, FF, inside a copy
+     - +14.1 ps
+     - ``u_merge.g_entry[0].wdata[214]`` to ``wdata[221]``, in every
+       copy
+     - top-r14, bank-r5
+     - flat, est. (SRAM)
+   * - flat, hold, FF, out of a copy
+     - +46.0 ps
+     - ``rsp_rdata[43]`` of ``u_bank0`` to
+       ``u_response.g_client[0].rdata_held[43]``
+     - top-r14, bank-r5
+     - flat
+
+The chip should not count on more than the port budgets above at the pins.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each passes a
+two-flop synchronizer into its own domain, and every flop resets
+synchronously after that, because the kit's scan flops have no asynchronous
+reset. The clock of a domain must therefore run while its reset is held. The
+partitions receive the synchronized ``clk`` reset and register it once more
+for their state, which leaves reset one ``clk`` cycle after the top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 44 34
+
+   * - reset
+     - domain
+     - clears
+     - keeps
+   * - ``rst_n``
+     - clk
+     - Client ports, crossbar, bank pipelines and merge entries, the March LR
+       sequencer, the scrubber, error counters, last-error and hard-fault
+       logs, repair entries, unrepairable flags. The memory is closed.
+     - The SRAM contents, and the ``aclk`` registers (``CTRL``,
+       ``SCRUB_INTERVAL``, ``contents_valid``).
+   * - ``aresetn``
+     - aclk
+     - The control registers return to their defaults, which turns
+       scrubbing off. The AXI4-Lite transfer in progress is abandoned.
+       ``contents_valid`` is cleared.
+     - Everything in the ``clk`` domain. Client traffic continues.
+
+What the ports do during each reset alone and right after it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - ports
+     - during ``rst_n``
+     - after ``rst_n``
+     - during ``aresetn``
+     - after ``aresetn``
+   * - ``cN_req_ready``
+     - Low.
+     - Low while the memory is closed. It rises when March LR completes or a
+       restore opens the memory, and the first request is then served
+       normally.
+     - Unchanged.
+     - Unchanged.
+   * - ``cN_rsp_*``
+     - Responses stop. Requests accepted before the reset get no response,
+       and the clients restore their credits. A write that had reached its
+       SRAM slot leaves the whole old or the whole new word.
+     - Responses only to requests accepted after ready rises.
+     - Unchanged.
+     - Unchanged.
+   * - ``err_*``
+     - Low.
+     - ``err_repair`` follows the entries that are written back or repaired.
+     - Unchanged.
+     - Unchanged.
+   * - ``s_axil_*``
+     - Every ready output is low. A pending config transfer completes with
+       SLVERR.
+     - Transfers are accepted once the ready outputs rise. No earlier
+       command is carried out again.
+     - Every ready output is low. The transfer in progress is abandoned, and
+       a config operation that it started is dropped. An entry that such a
+       write targeted holds its old or its new value.
+     - Transfers are accepted once the ready outputs rise. No earlier
+       command is carried out again.
+
+Bring-up
+~~~~~~~~
+
+At power-up and after scan the memory is closed and ``contents_valid`` is
+clear. The sequence is:
+
+1. Start ``clk`` and ``aclk`` and hold ``rst_n`` and ``aresetn`` low, then
+   release them.
+2. Software starts March LR (``COMMAND`` bit 0) and waits until ``STATUS``
+   shows the memory open (bit 0) and the test done (bit 2). The test takes
+   about 16,450 ``clk`` cycles. A restore (``COMMAND`` bit 1) instead writes
+   zeros to every row (1,024 cycles), because ``contents_valid`` is clear.
+3. Software reads and keeps the 16 repair entries (``REPAIR_ENTRY`` at
+   0x100 to 0x13C). After a later ``rst_n`` alone it writes them back and
+   sends the restore command, and the memory opens with its data in place.
+
+Scan
+----
+
+Scan is full, with the kit's SDFH scan flops, in 24 chains. Chain N runs from
+``scan_in[N]`` to ``scan_out[N]``, and ``scan_en`` is shared. Each chain stays
+within one clock domain and one level, and the RTL ties the scan outputs low.
+The chains are stitched in placement order after the first placement, and once
+the clock tree is built each chain is ordered again leaf by leaf, so that
+neighbours in a chain mostly share a leaf buffer. Each chain keeps its flops
+and its scan ports in the reorder.
+
+=============  ===========================  ======  ========  =========  ================
+chains         level                        clock   flops     out vs in  run
+=============  ===========================  ======  ========  =========  ================
+0, 1, 2, 4, 5  top                          clk     844 each  true       top-r14
+3, 6           top                          clk     845 each  inverted   top-r14
+7              top                          aclk    93        inverted   top-r14
+8 to 23        chain j of ``u_bankb`` is    clk     706 each  true       bank-r5
+               chain 8+4b+j
+all                                                 17,299               top-r14, bank-r5
+=============  ===========================  ======  ========  =========  ================
+
+The scan flops have only an inverting output, so every flop inverts the
+pattern. The column "out vs in" gives the polarity that the scan shift
+simulation traced through the routed netlists of both levels, where the
+partitions' chains also pass inverters.
+
+Mode ``shift`` holds ``scan_en`` high and runs both clock ports at 100 MHz
+from the tester. While ``scan_en`` is high every SRAM enable is forced low and
+every clock gate is open (``scan_en`` is the test enable of the clock gate
+wrapper), so every flop shifts and no SRAM is accessed. ``scan_en`` is a
+constant in both modes, so no path from it is signed off. It must change only
+while both clocks are stopped.
+
+After shift every flop and every SRAM word is undefined. The first
+functional edge can even enable an SRAM with the request registers that were
+shifted in. Both resets must follow, and then March LR or a restore, which
+zero-fills because ``contents_valid`` is clear. The scan shift simulation did
+exactly this on the routed netlists of both levels:
+
+=================================================  ==============  ================
+figure                                             value           run
+=================================================  ==============  ================
+load time of the longest chain at 100 MHz          8.45 us         top-r14
+chains flushed in the scan shift simulation        24 of 24        top-r14, bank-r5
+March LR after shift and both resets, to open      16,128 cycles   top-r14, bank-r5
+=================================================  ==============  ================
+
+Error outputs
+-------------
+
+The three error outputs are registered on ``clk`` and are low while ``rst_n``
+holds the ``clk`` domain in reset. Their budget is in the port table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - port
+     - kind
+     - meaning
+   * - ``err_ce``
+     - pulse
+     - High for one ``clk`` cycle after each cycle in which at least one
+       corrected event was counted (``CE_COUNT``).
+   * - ``err_ue``
+     - pulse
+     - As ``err_ce``, for uncorrectable events (``UE_COUNT``).
+   * - ``err_repair``
+     - level
+     - Some row group is flagged unrepairable (``STATUS`` bit 4), or some
+       repair entry is uncorrectable (``STATUS`` bit 5). It stays high until
+       the entries are written again or ``rst_n`` clears them.
+
+Events come from client reads, from the read of a byte-masked write and from
+scrub reads. Refused requests are not counted. Several events in one cycle
+give one cycle of ``err_ce`` or ``err_ue``, and events in consecutive cycles
+keep the output high, so the pulses do not count events. Software reads the
+counters and the last-error registers for that. A receiver on another clock
+must capture the one-cycle pulses on ``clk`` or stretch them before it
+synchronizes them. ``err_repair`` is a level and can be synchronized directly.
+While a bank has an uncorrectable repair entry, client requests to it are
+answered with status 3 (refused) and zero data.
+
+Power
+-----
+
+The power was computed at the typical corner (0.7 V, 25 C) in mode ``func``,
+with the activity of the testbench's workload run: conflict-free reads and full
+writes from every client, client N to bank N, so that every bank takes an
+access in every cycle. The activity comes from a simulation without cell
+delays, so glitch power is left out. The top's sign-off counts each copy with
+the total of the partition's own run.
+
+==========================================================  ==========  ================  =============
+item                                                        value       run               basis
+==========================================================  ==========  ================  =============
+workload length                                             3,097 ns    bank-r5, top-r14  sign-off
+block, total                                                386.5 mW    top-r14           est. (SRAM)
+four partitions, each counted with its own run              361.3 mW    top-r14, bank-r5  est. (SRAM)
+top's own cells (clock, sequential, combinational)          25.21 mW    top-r14           sign-off
+top's own clock                                             3.08 mW     top-r14           sign-off
+one partition, total                                        90.32 mW    bank-r5           est. (SRAM)
+one partition, 12 SRAM macros                               82.33 mW    bank-r5           est. (SRAM)
+one partition, SRAM full-load figure within it              46.0 mW     bank-r5           est. (SRAM)
+one partition, cells (clock, sequential, combinational)     7.98 mW     bank-r5           sign-off
+one partition, clock                                        1.20 mW     bank-r5           sign-off
+==========================================================  ==========  ================  =============
+
+The SRAM power is what the kit's Liberty states plus the specification's
+full-load figure (5 mW for each 256x128 macro and 1.5 mW for each 256x34
+macro), and it dominates the total.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views below under build/handoff/. The timing views
+carry the estimates of the levels they come from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - view
+     - levels
+     - notes
+   * - GDS
+     - ``ocm`` with the four ``ocm_bank`` merged
+     - The kit's SRAM macros (``fakeram_256x128`` and ``fakeram7_256x34``)
+       have no layout, so their 48 instances are empty in the GDS. The GDS
+       cannot be taped out until real SRAM layout replaces them.
+   * - LEF
+     - ``ocm_bank``, ``ocm``
+     - Abstracts of the partition and of the top.
+   * - Liberty
+     - ``ocm_bank``, ``ocm``
+     - SS and FF, one file for each mode (``func``, ``shift``). The ``func``
+       views have no scan arcs. Paths through the SRAMs are est. (SRAM), and
+       the top's views est. (model).
+   * - netlists
+     - ``ocm_bank``, ``ocm``, flat
+     - The netlist of each level with its scan chains stitched, and a flat
+       netlist of both levels together.
+   * - SPEF
+     - ``ocm_bank``, ``ocm``
+     - Slow and fast.
+   * - SDC
+     - ``ocm``
+     - One for each mode, with the port budgets counted from the mean clock
+       arrival.
+   * - pin lists
+     - ``ocm_bank``, ``ocm``
+     - Built into build/handoff/pins/ by scripts/pin_list.py.
+   * - port budgets
+     - ``ocm_bank``, ``ocm``
+     - The document "Platinum-OCM budgets" (doc/budgets.rst), generated by
+       scripts/budgets.py.
+
+Sign-off results
+----------------
+
+Each level was signed off on its own layout, the top with the partition's
+abstract and timing model in place of each copy.
+
+=========  =======  =======  ======  ======================================  =============================================
+level      run      verdict  passed  failed                                  not applicable
+=========  =======  =======  ======  ======================================  =============================================
+partition  bank-r5  PASS     28      none                                    frozen, antenna, rebuilt, levels, faults,
+                                                                             record
+top        top-r14  FAIL     25      clocks, sdc, constrained, exceptions    frozen, antenna, rebuilt, faults, record
+=========  =======  =======  ======  ======================================  =============================================
+
+The four failed checks of the top fail for one reason. Every item that
+measures the design passed (16 in clocks, 21 in sdc, 19 in constrained and 3
+in exceptions), among them the clock trees, clock slew, port register offsets,
+port delays, derates, endpoints and path exceptions of both modes. Each check
+also has the item ``pending/*``, which failed with "nothing fails under the
+pending row ocm:clocks: remove the row", and the same for sdc, constrained
+and exceptions. The project's list of expected failures (signoff/pending)
+still holds these four rows from top-r12, whose timing audit timed out before
+the checks could run, and the sign-off fails a pending row that no longer
+covers a failure. The top needs a new sign-off run, with the four rows
+removed, for a PASS verdict.
+
+The remaining sign-off figures of both levels:
+
+=============================================  ============  ====================  ====================
+item                                           limit         partition, bank-r5    top, top-r14
+=============================================  ============  ====================  ====================
+DRC violations                                 0             0                     0
+DRC windows checked                            none          63 of 315             360 of 1,800
+markers in rules that stock blocks break too   not judged    33,053 in 10 rules    185,377 in 13 rules
+mutants caught, all                            at least 85%  96.7% (29 of 30)      100% (30 of 30)
+mutants caught, control                        at least 70%  100% (20 of 20)       95.0% (19 of 20)
+line coverage                                  at least 90%  100% (192 of 192)     98.9% (986 of 997)
+branch coverage                                at least 90%  98.6% (69 of 70)      95.0% (384 of 404)
+=============================================  ============  ====================  ====================
+
+The top's coverage counts the partition's RTL as well.
+
+What was not checked
+--------------------
+
+Several checks do not exist at either level, and others cover only part of
+the design. The open items:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - item
+     - state
+     - run
+   * - SRAM timing and power
+     - The kit's SRAM Liberty is typical only, so every path through an
+       SRAM at SS and FF, and the power and drop built on the SRAM power,
+       are estimates.
+     - top-r14, bank-r5
+   * - SRAM layout
+     - None. DRC and LVS took the SRAMs as black boxes made of their LEF
+       pins.
+     - bank-r5
+   * - top timing
+     - Against the partition's Liberty model, not flat. Flat timing is the
+       project's own check and is not part of the sign-off's verdict.
+     - top-r14
+   * - crosstalk
+     - Not analysed at either level, and the router's own noise repairs are
+       turned off, because no limit asks for them. The sign-off's extraction
+       uses one set of RC rules for the slow and the fast corner, so its two
+       corners see the same wire capacitance. Chip wires over the block were
+       never present.
+     - top-r14, bank-r5
+   * - electromigration
+     - Not checked, on signal nets or on the grid. The grid analysis
+       prints the largest current in a grid segment with no limit applied:
+       0.40 mA on VDD and on VSS in the partition, 4.45 mA on VDD and
+       8.35 mA on VSS at the top.
+     - top-r14, bank-r5
+   * - antenna
+     - Not checked anywhere, including the SRAM pins and the block's pins,
+       because the kit has no antenna rules.
+     - top-r14, bank-r5
+   * - DRC
+     - The deck ran on a fifth of the windows at each level, and markers in
+       rules that stock blocks break too were not judged (see "Sign-off
+       results").
+     - top-r14, bank-r5
+   * - LVS
+     - ASAP7 has no LVS deck. Metal and vias were traced to the cells' pins,
+       no device was extracted, and at the top each partition was traced to
+       its pins.
+     - top-r14, bank-r5
+   * - static drop
+     - Static only, with ideal supplies at the bump points and the bump map
+       above. No dynamic drop, no package, R0 only.
+     - top-r14, bank-r5
+   * - power
+     - One workload, no glitch power.
+     - top-r14, bank-r5
+   * - equivalence
+     - Proved with ``scan_en`` at 0 only, and the scan outputs are not
+       compared. In the partition 32 of 10,040 compare points rest on 20,000
+       random cycles instead of a proof.
+     - top-r14, bank-r5
+   * - scan
+     - Shift only. No capture mode is constrained, and no test patterns or
+       fault coverage exist. ``scan_en`` is not timed.
+     - top-r14, bank-r5
+   * - routing rules
+     - Nets with a non-default rule were held to the LEF's spacing, not to
+       that rule's. Fanout is not limited.
+     - top-r14, bank-r5
+   * - mutants
+     - The partition's one survivor, within the bars, is an inverted bit of
+       the repair-entry correction that only a second upset shows. The
+       reset of ``rsp_valid``, which the top does not use, is caught only by
+       the partition's own bench. The top's one survivor, a control mutant
+       within the bars, holds ``u_rst_sync.q`` at 1 in the reset of
+       ``bank_req_valid`` in arbiter 1, and the top's bench does not see
+       it.
+     - top-r14, bank-r5
+   * - protocol models
+     - The Murphi models leave out four clients, scrub reads and refused
+       banks, and their wait bound holds for two clients and the engine
+       only.
+     - none
