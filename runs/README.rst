@@ -126,5 +126,5 @@ top-r15    sign-off               running     n/a           n/a       0         
   which the audit's time-out in top-r12 had left and nothing now failed
   under. The run gave SIGNOFF FAIL for that reason alone.
 * top-r15 is the top's whole sign-off run again on the same layout, with the
-  pending list removed (commit ff0daa0). The whole sign-off runs of top-r15
+  pending list removed (commit ff0daa0). The whole sign-off runs of top-r14
   and bank-r5 are in signoff_ocm.txt and signoff_ocm_bank.txt.
