@@ -12,11 +12,10 @@ at the south end. The design itself is described in the documents
 The figures come from the release, the clean ``make signoff`` of commit
 571462f, in the partition's run bank-r5 and the top's run top-r14. Every
 figure names its run, as the run table of the run records ("Runs") names it,
-and appears once, in a table. The partition passed its sign-off (verdict
-PASS). The top's sign-off gave verdict FAIL. Every item that measures the
-top passed, and its four failed checks failed on an outdated list of expected
-failures (see "Sign-off results"). The layouts are the same as those of the
-earlier runs bank-r4 and top-r13, whose top sign-off was stopped.
+and appears once, in a table. Both levels are signed off (see "Sign-off
+results"): the partition in bank-r5, the top in top-r15, a whole run of the
+top's sign-off on the same layout once an outdated list of expected failures
+had been removed.
 
 Two kinds of figure are estimates and are marked in the tables:
 
@@ -673,19 +672,14 @@ level      run      verdict  passed  failed                                  not
 partition  bank-r5  PASS     28      none                                    frozen, antenna, rebuilt, levels, faults,
                                                                              record
 top        top-r14  FAIL     25      clocks, sdc, constrained, exceptions    frozen, antenna, rebuilt, faults, record
+top        top-r15  PASS     29      none                                    frozen, antenna, rebuilt, faults, record
 =========  =======  =======  ======  ======================================  =============================================
 
-The four failed checks of the top fail for one reason. Every item that
-measures the design passed (16 in clocks, 21 in sdc, 19 in constrained and 3
-in exceptions), among them the clock trees, clock slew, port register offsets,
-port delays, derates, endpoints and path exceptions of both modes. Each check
-also has the item ``pending/*``, which failed with "nothing fails under the
-pending row ocm:clocks: remove the row", and the same for sdc, constrained
-and exceptions. The project's list of expected failures (signoff/pending)
-still holds these four rows from top-r12, whose timing audit timed out before
-the checks could run, and the sign-off fails a pending row that no longer
-covers a failure. The top needs a new sign-off run, with the four rows
-removed, for a PASS verdict.
+In top-r14 every item that measures the design passed. The checks clocks,
+sdc, constrained and exceptions failed only on their rows of the project's
+list of expected failures (signoff/pending), which top-r12's timing audit had
+left and which nothing failed under any more. The list was removed and the
+top's sign-off run again on the same layout (top-r15).
 
 The remaining sign-off figures of both levels:
 

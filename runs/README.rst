@@ -1,6 +1,9 @@
 Runs
 ====
 
+Release 1.0 (tag ``v1.0``) rests on the release build of commit 571462f
+(bank-r5 and top-r14) and the top's sign-off run top-r15 on the same layout.
+
 Every run that decided something is listed here, failed ones too. Slack is
 setup at SS (0.63 V, 100 C) with 5% derates and 28 ps of uncertainty, in ps,
 at the stage reached, with estimated parasitics and ideal clocks before the
@@ -92,7 +95,7 @@ top-v8     final                  +9.8        0             +12.2     0 (1)     
 top-r13    final                  +6.1        0             +12.8     0 (4)       0         37309  232.8 x 745.2
 top-r13    sign-off, part         +9.2        0             +12.6     0           n/a       37309  232.8 x 745.2
 top-r14    sign-off               +9.2        0             +12.6     0           0         37309  232.8 x 745.2
-top-r15    sign-off               running     n/a           n/a       0           n/a       37309  232.8 x 745.2
+top-r15    sign-off               +9.2        0             +12.6     0           0         37309  232.8 x 745.2
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * top-p1 to top-p3 ran on a stand-in abstract of the partition (its real pin
@@ -126,5 +129,6 @@ top-r15    sign-off               running     n/a           n/a       0         
   which the audit's time-out in top-r12 had left and nothing now failed
   under. The run gave SIGNOFF FAIL for that reason alone.
 * top-r15 is the top's whole sign-off run again on the same layout, with the
-  pending list removed (commit ff0daa0). The whole sign-off runs of top-r14
-  and bank-r5 are in signoff_ocm.txt and signoff_ocm_bank.txt.
+  pending list removed (commit ff0daa0). It gave SIGNOFF PASS. The whole
+  sign-off runs of top-r15 and bank-r5 are in signoff_ocm.txt and
+  signoff_ocm_bank.txt.
