@@ -11,7 +11,7 @@ survivor    mutation                                   new test                 
 ==========  =========================================  ======================================  ======================================================
 91, bank    ``r_valid`` not reset                      partition bench tests/unit/ocm_bank_tb  ``no response to op 1 loaded at edge 20``
 13, bank    ``flip[17]`` of entry 2 inverted           second upset after a correction, unit   ``2860 of 14342 checks FAIL``
-20, top     client 2 never older than the engine       merge run: held read beside config    ``client 2 answered 6 cycles after the merge ..., expected 5``
+20, top     client 2 never older than the engine       merge run: held read beside config      ``client 2 answered 6 cycles after the merge ..., expected 5``
 95, top     ``u_bank1.response_rst_n`` stuck at 1      reset_clk run: ``rst_n`` mid-merge      ``read of 0xfc1 ... data differs from the reference``
 103, top    ``restore_previous`` inverted              reset_clk run: command timing           ``ready changed 2 cycles after a restore and 1 after``
 110, top    scrubber ignores ``scrub_accept``          scrub run: scrub reads beside configs   ``scrub reads 43 cycles apart beside config reads``
