@@ -89,14 +89,28 @@ handoff: pins
 pins:
 	python3 scripts/pin_list.py build/handoff/pins
 
+# PICTURES
+# The placed and routed layout of both levels, drawn into build/ and copied over
+# the README's pictures in doc/images, which are committed with the records of
+# the build that drew them.
+.PHONY: pictures
+pictures:
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory -f tools/flow.mk LEVEL=$$level picture routed-picture && \
+	  cp build/$$level/$${level}_placed.png build/$$level/$${level}_routed.png doc/images/ || exit 1; \
+	done
+
 budgets:
 	python3 scripts/budgets.py
 
 # SIGN-OFF
 # Both levels from synthesis to GDS, the sign-off command on each, and the
-# project's own checks. Outside CI.
+# project's own checks. Outside CI. The sign-off's record check compares the
+# figures with runs/signoff.csv. After a change that moves them, RECORD=1
+# writes this build's figures into that file instead, for a commit of their own.
+RECORD ?= 0
 signoff:
-	scripts/signoff.sh
+	RECORD=$(RECORD) scripts/signoff.sh
 
 targets:
 	python3 scripts/check_targets.py

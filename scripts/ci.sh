@@ -64,6 +64,7 @@ function_group=$!
   step place_ocm_bank make --no-print-directory -f tools/flow.mk LEVEL=ocm_bank BUILD_DIR=build/ci/ocm_bank PICTURE=build/ci/ocm_bank_placed.png place views
   step floorplan_ocm_bank make --no-print-directory -f tools/flow.mk LEVEL=ocm_bank BUILD_DIR=build/ci/ocm_bank floorplan-check
   step floorplan_bad_case sh tests/cases/floorplan_bad.sh build/ci/ocm_bank
+  step barred_cells_bad_case sh tests/cases/barred_cells_bad.sh build/ci/ocm_bank
 
   # EARLY SIGN-OFF
   step early_ocm_bank signoff run signoff/ocm_bank.toml --early build/ci/ocm_bank/ocm_bank_placed.def -j $flow_threads --out build/signoff/ci.ocm_bank.early

@@ -3,6 +3,13 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-4}
+# The record check compares this build's figures with runs/signoff.csv, unless
+# RECORD=1 asks to write them there instead.
+case ${RECORD:-0} in
+  0) record="" ;;
+  1) record="--record" ;;
+  *) echo "RECORD is '$RECORD', use 0 or 1"; exit 2 ;;
+esac
 signoff_cores=${SIGNOFF_CORES:-12}
 logs=build/signoff_logs
 start=$(date +%s)
@@ -32,7 +39,7 @@ steps=""
 steps="$steps flow_ocm_bank"
 step flow_ocm_bank make --no-print-directory -f tools/flow.mk LEVEL=ocm_bank THREADS=$threads final views
 steps="$steps signoff_ocm_bank flow_ocm"
-step signoff_ocm_bank signoff run signoff/ocm_bank.toml --record -j $threads --out build/signoff/ocm_bank &
+step signoff_ocm_bank signoff run signoff/ocm_bank.toml $record -j $threads --out build/signoff/ocm_bank &
 partition_signoff=$!
 
 # TOP
@@ -40,14 +47,15 @@ partition_signoff=$!
 step flow_ocm make --no-print-directory -f tools/flow.mk LEVEL=ocm THREADS=$threads final
 wait $partition_signoff
 steps="$steps signoff_ocm"
-step signoff_ocm signoff run signoff/ocm.toml --record -j $signoff_cores --out build/signoff/ocm &
+step signoff_ocm signoff run signoff/ocm.toml $record -j $signoff_cores --out build/signoff/ocm &
 
 # OWN CHECKS
-steps="$steps unit xprop scan_sim floorplan_check"
+steps="$steps unit xprop scan_sim floorplan_check barred_cells_bad_case"
 step unit make --no-print-directory unit
 step xprop make --no-print-directory xprop
 step scan_sim make --no-print-directory scan-sim
 step floorplan_check make --no-print-directory floorplan-check
+step barred_cells_bad_case sh tests/cases/barred_cells_bad.sh
 wait
 
 # Flat timing and the targets read the sign-off's parasitics and reports.

@@ -1,5 +1,8 @@
 # ROUTED REPAIR
-# The last violations are repaired on the routed database, by the router's own command from the tool folder.
+# The last violations are repaired on the routed database, by the router's own command from the tool folder. A
+# database does not keep the barred cells, so the level's list is set first: without it, the repair at the top took
+# in 306 HB delay cells and four xp cells that the list bars.
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(ROUTED_REPAIR_TCL)
 
 # ROUTER VIOLATIONS
