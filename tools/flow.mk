@@ -22,7 +22,9 @@ OBJECTS := $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NAME)/base
 RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 PLACED_DEF := $(BUILD_DIR)/$(DESIGN_NAME)_placed.def
 PLACE_REPORT := $(BUILD_DIR)/place_report.txt
-PICTURE := doc/images/$(DESIGN_NAME)_placed.png
+PICTURE := $(BUILD_DIR)/$(DESIGN_NAME)_placed.png
+ROUTED_PICTURE := $(BUILD_DIR)/$(DESIGN_NAME)_routed.png
+ROUTED_PICTURE_WIDTH ?= 160
 
 # The platform sets its own list of barred cells after the level's
 # configuration, so the level's list is given on the command line.
@@ -191,16 +193,28 @@ route: global-route
 	  $(STAGE_SLACK))
 
 # The GDS is streamed from the final DEF with the platform's layer map, cells
-# kept as instances. The SRAM macros have no layout and stay empty.
+# kept as instances. The SRAM macros have no layout and stay empty. The stage
+# fails on a final DEF that places a cell of the level's barred list.
+BARRED_CHECK = $(ORFS) vars > /dev/null && \
+  ( . $(OBJECTS)/vars.sh && python3 scripts/barred_cells.py $(1) --barred "$$DONT_USE_CELLS" --physical "$$FILL_CELLS" )
+
 final: route
-	$(call stage,final,$(STAMPS)/route $(DESIGN_CONFIG) $(CONFIG_FILES) $(ROUTE_SCRIPTS),\
+	$(call stage,final,$(STAMPS)/route $(DESIGN_CONFIG) $(CONFIG_FILES) $(ROUTE_SCRIPTS) scripts/barred_cells.py,\
 	  $(TOOL_VERSIONS),\
 	  rm -rf $(RESULTS)/6_* $(FINAL_DIR) && mkdir -p $(FINAL_DIR) && \
 	  $(ORFS) do-finish > /dev/null && $(ORFS) do-gds > /dev/null && \
 	  for kind in odb def gds v spef; do \
 	    cp $(RESULTS)/6_final.$$kind $(FINAL_DIR)/$(DESIGN_NAME).$$kind || exit 1; \
 	  done && \
-	  $(STAGE_SLACK))
+	  $(STAGE_SLACK) && \
+	  $(call BARRED_CHECK,$(FINAL_DIR)/$(DESIGN_NAME).def))
+
+# The check alone, on any DEF (BARRED_DEF), as tests/cases/barred_cells_bad.sh runs it.
+BARRED_DEF ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+
+.PHONY: barred-check
+barred-check:
+	@$(call BARRED_CHECK,$(BARRED_DEF))
 
 # PARTITION VIEWS
 # The abstract and one Liberty model per corner, each corner in a session of
@@ -229,7 +243,9 @@ views: $(if $(filter 6_final,$(VIEWS_SOURCE)),final,place)
 	  done && \
 	  ls $(VIEWS_DIR))
 
-# REPORTS AND PICTURE
+# REPORTS AND PICTURES
+# The pictures are build outputs. The README's copies in doc/images are
+# renewed only by 'make pictures'.
 reports:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_7_place_report \
 	  PLACED_DEF=$(PROJECT_DIR)/$(PLACED_DEF) PLACE_REPORT=$(PROJECT_DIR)/$(PLACE_REPORT) > /dev/null
@@ -243,6 +259,16 @@ picture:
 	  PICTURE_WIDTH=$(PICTURE_WIDTH) > /dev/null
 	@ls -l $(PICTURE)
 	@[ $$(stat -c %s $(PICTURE)) -lt 204800 ] || echo "$(PICTURE) is over 200 KB: lower PICTURE_WIDTH"
+
+.PHONY: routed-picture
+routed-picture:
+	@[ -f $(FINAL_DIR)/$(DESIGN_NAME).def ] || { echo "routed-picture: $(FINAL_DIR)/$(DESIGN_NAME).def is missing"; exit 1; }
+	rm -f $(ROUTED_PICTURE)
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=6_picture \
+	  PICTURE_DEF=$(PROJECT_DIR)/$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_FILE=$(PROJECT_DIR)/$(ROUTED_PICTURE) \
+	  PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) > /dev/null
+	@ls -l $(ROUTED_PICTURE)
 
 # FLOORPLAN CHECK
 # The check's full log lies beside the DEF that it reads.
@@ -347,6 +373,8 @@ FLAT_CORNERS ?= slow fast
 FLAT_PARASITICS ?= signoff
 FLAT_SIGNOFF_DIR ?= build/signoff
 FLAT_DIR ?= $(BUILD_DIR)/flat_timing
+# The script reads a copy of the SDC in which the port budgets leave out the partition copies' registers.
+FLAT_SDC ?= $(SDC_FILE)
 FLAT_TOP_NETLIST := $(FINAL_DIR)/$(DESIGN_NAME).v
 FLAT_BLOCK_NETLIST := build/$(FLAT_BLOCK)/final/$(FLAT_BLOCK).v
 
@@ -371,7 +399,7 @@ flat_session = \
   log=$(abspath $(FLAT_DIR))/flat_timing_$(1).log; \
   $(ORFS) run CORNERS=$(1) ASAP7_USE_VT='$(FLAT_USE_VT)' RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/flat_timing.tcl \
     RUN_LOG_NAME_STEM=flat_timing_$(1) LOG_DIR=$(abspath $(FLAT_DIR)) \
-    FLAT_CORNER=$(1) FLAT_BLOCK=$(FLAT_BLOCK) FLAT_SDC=$(SDC_FILE) FLAT_MACROS='$(FLAT_MACROS)' \
+    FLAT_CORNER=$(1) FLAT_BLOCK=$(FLAT_BLOCK) FLAT_SDC=$(abspath $(FLAT_SDC)) FLAT_MACROS='$(FLAT_MACROS)' \
     FLAT_EXTRACTION='$(FLAT_LABEL_$(FLAT_PARASITICS))' \
     FLAT_TOP_DEF=$(abspath $(FINAL_DIR)/$(DESIGN_NAME).def) \
     FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF_$(1))) \
