@@ -59,9 +59,10 @@ step barred_cells_bad_case sh tests/cases/barred_cells_bad.sh
 wait
 
 # Flat timing and the targets read the sign-off's parasitics and reports.
-steps="$steps flat_timing flat_spef_bad_case targets"
+steps="$steps flat_timing flat_spef_bad_case flat_top_mean_bad_case targets"
 step flat_timing make --no-print-directory flat-timing
 step flat_spef_bad_case sh tests/cases/flat_spef_bad.sh
+step flat_top_mean_bad_case sh tests/cases/flat_top_mean_bad.sh
 step targets python3 scripts/check_targets.py
 
 passed=0

@@ -24,12 +24,9 @@ read_verilog $::env(FLAT_BLOCK_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier $::env(DESIGN_NAME)
 
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
-
 # PARTITION COPIES
-# The copies and their orientations are taken from the top's final DEF.
+# The copies and their orientations are taken from the top's final DEF. They are read before the constraints, whose
+# port budgets leave out the copies' registers.
 set instances {}
 set def [open $::env(FLAT_TOP_DEF)]
 while {[gets $def line] >= 0} {
@@ -44,12 +41,80 @@ set instances [lsort $instances]
 if {![llength $instances]} {
   error "no copy of $::env(FLAT_BLOCK) in $::env(FLAT_TOP_DEF)"
 }
+proc copy_of {pin instances} {
+  foreach name $instances {
+    if {[string match $name/* $pin]} {
+      return $name
+    }
+  }
+  return ""
+}
 
 # PARASITICS
-# The partition's parasitics hold for each placed copy, since mirroring changes no wire.
+# The partition's parasitics hold for each placed copy, since mirroring changes no wire. They are read before the
+# constraints, so that the mean clock arrival of the port budgets counts the wires, as in the sign-off.
 read_spef $::env(FLAT_TOP_SPEF)
 foreach name $instances {
   read_spef -path $name $::env(FLAT_BLOCK_SPEF)
+}
+
+# CONSTRAINTS
+# The sign-off times the top with the partitions as macros, so its port budgets count from the mean clock arrival
+# over the top's own registers. The SDC is read from a copy that, right after it sources the sign-off's helper,
+# makes the helper's register list leave out every register under a copy, and records the reference pin it picks.
+proc top_registers_only {} {
+  foreach command {::clock_arrival::sinks ::clock_arrival::mean ::at_mean_arrival} {
+    if {[info procs $command] eq ""} {
+      error "the SDC's helper defines no $command, so the port budgets can't leave out the copies' registers"
+    }
+  }
+  rename ::clock_arrival::sinks ::clock_arrival::all_sinks
+  proc ::clock_arrival::sinks {clock} {
+    set found {}
+    dict for {corner pins} [::clock_arrival::all_sinks $clock] {
+      set top [dict filter $pins script {pin time} { expr {[copy_of [get_full_name $pin] $::instances] eq ""} }]
+      if {[dict size $top]} {
+        dict set found $corner $top
+        set ::top_mean($clock) [list [dict size $top] [dict size $pins] [::clock_arrival::mean $top]]
+      }
+    }
+    if {![dict size $found]} {
+      error "no register of clock $clock outside the copies, so its port budgets have no mean arrival"
+    }
+    return $found
+  }
+  rename ::at_mean_arrival ::at_mean_arrival_over_top
+  proc ::at_mean_arrival {clock} {
+    set words [::at_mean_arrival_over_top $clock]
+    if {[set at [lsearch -exact $words -reference_pin]] < 0} {
+      error "at_mean_arrival gave clock $clock no reference pin"
+    }
+    set ::top_reference($clock) [get_full_name [lindex $words $at+1]]
+    return $words
+  }
+}
+
+set sdc_copy [file rootname $::env(FLAT_REPORT)].sdc
+set source {}
+set in [open $::env(FLAT_SDC)]
+set out [open $sdc_copy w]
+while {[gets $in line] >= 0} {
+  puts $out $line
+  if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
+    lappend source $line
+    puts $out "top_registers_only ;# flat timing: the port budgets count from the top's own registers"
+  }
+}
+close $in
+close $out
+if {[llength $source] != 1} {
+  error "$::env(FLAT_SDC) sources the sign-off's helper sdc.tcl [llength $source] times, expected once"
+}
+set ::clock_tree_built 1
+read_sdc $sdc_copy
+set_propagated_clock [all_clocks]
+if {![array size top_reference]} {
+  error "$::env(FLAT_SDC) asks at_mean_arrival for no clock"
 }
 
 # REPORT HEADER
@@ -63,6 +128,12 @@ foreach {role level file} [list \
     parasitics $::env(DESIGN_NAME) $::env(FLAT_TOP_SPEF) parasitics $::env(FLAT_BLOCK) $::env(FLAT_BLOCK_SPEF)] {
   puts $report [format "%-10s %-8s %s %s sha256 %s" $role $level $file \
     [clock format [file mtime $file] -format "%Y-%m-%dT%H:%M:%S"] [lindex [exec sha256sum $file] 0]]
+}
+# The sign-off sees the copies as macros, so its port budgets count from the top's own registers alone; so do these.
+foreach clock [lsort [array names top_reference]] {
+  lassign $top_mean($clock) count all mean
+  puts $report [format "budgets    %-8s mean arrival %.1f over %d of %d registers (the top's own), reference %s" \
+    $clock $mean $count $all $top_reference($clock)]
 }
 
 # ANNOTATION
@@ -115,15 +186,6 @@ if {[llength $unannotated]} {
 # SLACK BY PARTITION COPY
 # Each endpoint counts once, with its worst path, in the group of its start and end: request (top to the copy),
 # inside the copy, response (copy to top) or top. Request, inside and response together make the read path.
-proc copy_of {pin instances} {
-  foreach name $instances {
-    if {[string match $name/* $pin]} {
-      return $name
-    }
-  }
-  return ""
-}
-
 set groups {}
 foreach path [find_timing_paths -path_delay $kind -group_path_count 10000000 -endpoint_path_count 1] {
   set start_pin [get_property $path startpoint]
