@@ -89,7 +89,7 @@ failures=""
 echo "== done in $(( $(date +%s) - start )) s"
 while read -r name; do
   read -r result seconds < $logs/$name.result
-  printf '%-20s %-8s %s s\n' "$name" "$result" "${seconds:--}"
+  printf '%-24s %-8s %s s\n' "$name" "$result" "${seconds:--}"
   if [ "$result" = passed ]; then
     passed=$((passed + 1))
   else
