@@ -9,13 +9,21 @@ side of a north-south spine, with the client ports and the crossbar in a band
 at the south end. The design itself is described in the documents
 "Platinum-OCM specification" and "Platinum-OCM interface".
 
-The figures come from the release, the clean ``make signoff`` of commit
-571462f, in the partition's run bank-r5 and the top's run top-r14. Every
-figure names its run, as the run table of the run records ("Runs") names it,
-and appears once, in a table. Both levels are signed off (see "Sign-off
-results"): the partition in bank-r5, the top in top-r15, a whole run of the
-top's sign-off on the same layout once an outdated list of expected failures
-had been removed.
+The figures come from the layouts of release 1.0.1, built by the flow of
+commit 875d3bb with their records in commit deb1f52, in the partition's
+sign-off run bank-r6, the top's flow run top-r16 and the top's sign-off run
+top-r18. Every figure names its run, as the run table of the run records
+("Runs") names it, and appears once, in a table. Release 1.0.1 changed only
+the repair on the top's routed design, so the partition's layout is byte for
+byte that of release 1.0, and figures taken from the partition's layout or
+flow still name bank-r5. The few figures that could not be read again for
+1.0.1 keep their 1.0 run (top-r14 or bank-r5). Both levels are signed off
+(see "Sign-off results"): the partition in bank-r6, a release run, and the top
+in top-r18.
+The release build, one ``make signoff`` from a clean checkout of commit
+deb1f52 (runs bank-r7 and top-r20), made the same final DEFs and netlists
+byte for byte and gave the same sign-off figures, with its record checks
+comparing.
 
 Two kinds of figure are estimates and are marked in the tables:
 
@@ -37,15 +45,15 @@ The block's figures:
 =====================  =========================================================  =======
 item                   value                                                      run
 =====================  =========================================================  =======
-outline                232.8 um x 745.2 um (173,482.56 um2), coordinates in R0    top-r14
-partitions             ``u_bank0`` (0, 48.576) R0, ``u_bank1`` (146.394, 48.576)  top-r14
+outline                232.8 um x 745.2 um (173,482.56 um2), coordinates in R0    top-r16
+partitions             ``u_bank0`` (0, 48.576) R0, ``u_bank1`` (146.394, 48.576)  top-r16
                        MY, ``u_bank2`` (0, 399.552) R0, ``u_bank3`` (146.394,
                        399.552) MY, each 86.4 um x 345.6 um
-south band             y = 0 to 48.6 um, client ports, crossbar, responses        top-r14
-signal pins            2,410, all on the south edge                               top-r14
-pin step               0.0958 um, layers turning M3, M5, M7, so each layer has a  top-r14
+south band             y = 0 to 48.6 um, client ports, crossbar, responses        top-r16
+signal pins            2,410, all on the south edge                               top-r16
+pin step               0.0958 um, layers turning M3, M5, M7, so each layer has a  top-r16
                        pin every 0.287 um, from 1 um inside each corner
-pin drive and load     inputs driven by ``BUFx2_ASAP7_75t_R``, outputs loaded     top-r14
+pin drive and load     inputs driven by ``BUFx2_ASAP7_75t_R``, outputs loaded     top-r18
                        with 10 fF
 =====================  =========================================================  =======
 
@@ -102,12 +110,12 @@ edge, but the sign-off did not feed the grid there.
 Straps of the top, in um from the block's south-west corner in R0:
 
 =====  ===========  =====  ===========================  ===============================  =======
-layer  direction    width  pitch of one net             first strap, lower or left edge  run
+layer  direction    width  pitch of one net             first strap, centre line         run
 =====  ===========  =====  ===========================  ===============================  =======
-M6     east-west    0.288  5.4                          on the partitions' M6 straps     top-r14
-M7     north-south  0.288  10.8, VDD and VSS 5.4 apart  VDD x = 2.556                    top-r14
-M8     east-west    1.6    10.8                         VDD y = 5.473, VSS y = 10.489    top-r14
-M9     north-south  1.6    5.4, VDD and VSS 2.7 apart   VDD x = 1.6, VSS x = 4.3         top-r14
+M6     east-west    0.288  5.4                          on the partitions' M6 straps     top-r16
+M7     north-south  0.288  10.8, VDD and VSS 5.4 apart  VDD x = 2.556                    top-r16
+M8     east-west    1.6    10.8                         VDD y = 5.473, VSS y = 10.489    top-r16
+M9     north-south  1.6    5.4, VDD and VSS 2.7 apart   VDD x = 1.6, VSS x = 4.3         top-r16
 =====  ===========  =====  ===========================  ===============================  =======
 
 The M8 straps lie over the partitions' M6 supply straps, and the M7 straps join
@@ -125,8 +133,8 @@ on a 50 um pitch for each rail, VSS staggered against VDD:
 =====  ===============================  =======================  =====  ==============  =======
 net    bump centre x (um)               bump centre y (um)       bumps  M9 feed points  run
 =====  ===============================  =======================  =====  ==============  =======
-VDD    16.4, 66.4, 116.4, 166.4, 216.4  22.6 + 50k, k = 0 to 14  75     210             top-r14
-VSS    41.4, 91.4, 141.4, 191.4         47.6 + 50k, k = 0 to 13  56     140             top-r14
+VDD    16.4, 66.4, 116.4, 166.4, 216.4  22.6 + 50k, k = 0 to 14  75     210             top-r18
+VSS    41.4, 91.4, 141.4, 191.4         47.6 + 50k, k = 0 to 13  56     140             top-r18
 =====  ===============================  =======================  =====  ==============  =======
 
 The chip's bump map must put bumps at these positions relative to each copy,
@@ -148,11 +156,11 @@ chip's supply budget must cover both.
 ==========  ====  =====  ================  ============================  ================  ===========
 level       net   limit  measured          worst at (um)                 run               basis
 ==========  ====  =====  ================  ============================  ================  ===========
-partition   VDD   0.5%   0.365%, 2.55 mV   77.004, 170.37                bank-r5           est. (SRAM)
-partition   VSS   0.5%   0.280%, 1.96 mV   77.004, 170.1                 bank-r5           est. (SRAM)
-top         VDD   1.5%   1.356%, 9.49 mV   189.594, 219.573              top-r14           est. (SRAM)
-top         VSS   1.5%   1.417%, 9.92 mV   189.594, 219.189              top-r14           est. (SRAM)
-both        any   2%     1.782%, 12.48 mV  partition VDD plus top VSS    bank-r5, top-r14  est. (SRAM)
+partition   VDD   0.5%   0.365%, 2.55 mV   77.004, 170.37                bank-r6           est. (SRAM)
+partition   VSS   0.5%   0.280%, 1.96 mV   77.004, 170.1                 bank-r6           est. (SRAM)
+top         VDD   1.5%   1.356%, 9.49 mV   189.594, 219.573              top-r18           est. (SRAM)
+top         VSS   1.5%   1.418%, 9.92 mV   189.594, 219.189              top-r18           est. (SRAM)
+both        any   2%     1.783%, 12.48 mV  partition VDD plus top VSS    bank-r6, top-r18  est. (SRAM)
 ==========  ====  =====  ================  ============================  ================  ===========
 
 The partition's coordinates are its own, in R0, and its worst points of both
@@ -189,28 +197,28 @@ extraction only, so the crossing must be timed on the sign-off's extraction.
 =========================================  ========  ======  =======  ==========================
 figure                                     value     corner  run      basis
 =========================================  ========  ======  =======  ==========================
-``clk``, pin to the partition clock pins   351.4 ps  SS      top-r14  flow, tree, est. (model)
-partition, clock pin to registers (mean)   229.7 ps  SS      bank-r5  sign-off
-partition, clock pin to registers (mean)   164.9 ps  TT      bank-r5  sign-off
-partition, clock pin to registers (mean)   128.5 ps  FF      bank-r5  sign-off
-partition, clock skew                      30.0 ps   worst   bank-r5  sign-off
-``clk``, pin to the latest top register    625.9 ps  SS      top-r14  flow, routed, est. (model)
-``clk`` at the crossing registers (mean)   632.5 ps  SS      top-r14  flow, tree
-``aclk`` at the crossing registers (mean)  632.9 ps  SS      top-r14  flow, tree
-``aclk`` tree before the balance chain     162.9 to  SS      top-r14  flow, tree
+``clk``, pin to the partition clock pins   351.4 ps  SS      top-r16  flow, tree, est. (model)
+partition, clock pin to registers (mean)   229.7 ps  SS      bank-r6  sign-off
+partition, clock pin to registers (mean)   164.9 ps  TT      bank-r6  sign-off
+partition, clock pin to registers (mean)   128.5 ps  FF      bank-r6  sign-off
+partition, clock skew                      30.0 ps   worst   bank-r6  sign-off
+``clk``, pin to the latest top register    625.9 ps  SS      top-r16  flow, routed, est. (model)
+``clk`` at the crossing registers (mean)   632.5 ps  SS      top-r16  flow, tree
+``aclk`` at the crossing registers (mean)  632.9 ps  SS      top-r16  flow, tree
+``aclk`` tree before the balance chain     162.9 to  SS      top-r16  flow, tree
                                            163.8 ps
-``aclk`` balance chain                     26        SS      top-r14  flow, tree
+``aclk`` balance chain                     26        SS      top-r16  flow, tree
                                            buffers
-skew of the top's ``clk`` tree             8.8 ps    SS      top-r14  flow, tree
-skew of the top's ``aclk`` tree            0.9 ps    SS      top-r14  flow, tree
-``clk`` at the top's registers (mean)      604.1 ps  SS      top-r14  sign-off, est. (model)
-``clk`` at the top's registers (mean)      452.1 ps  TT      top-r14  sign-off, est. (model)
-``clk`` at the top's registers (mean)      361.8 ps  FF      top-r14  sign-off, est. (model)
-``aclk`` at the top's registers (mean)     588.2 ps  SS      top-r14  sign-off
-``aclk`` at the top's registers (mean)     427.5 ps  TT      top-r14  sign-off
-``aclk`` at the top's registers (mean)     332.8 ps  FF      top-r14  sign-off
-skew at the top's registers                21.4 ps   worst   top-r14  sign-off, est. (model)
-port registers, furthest from the mean     11.3 ps   FF      top-r14  sign-off, est. (model)
+skew of the top's ``clk`` tree             8.8 ps    SS      top-r16  flow, tree
+skew of the top's ``aclk`` tree            0.9 ps    SS      top-r16  flow, tree
+``clk`` at the top's registers (mean)      604.2 ps  SS      top-r18  sign-off, est. (model)
+``clk`` at the top's registers (mean)      452.1 ps  TT      top-r18  sign-off, est. (model)
+``clk`` at the top's registers (mean)      361.9 ps  FF      top-r18  sign-off, est. (model)
+``aclk`` at the top's registers (mean)     588.2 ps  SS      top-r18  sign-off
+``aclk`` at the top's registers (mean)     427.5 ps  TT      top-r18  sign-off
+``aclk`` at the top's registers (mean)     332.8 ps  FF      top-r18  sign-off
+skew at the top's registers                21.4 ps   worst   top-r18  sign-off, est. (model)
+port registers, furthest from the mean     11.3 ps   FF      top-r18  sign-off, est. (model)
 =========================================  ========  ======  =======  ==========================
 
 The sign-off's clock figures of each level count that level's own registers
@@ -270,82 +278,85 @@ registers early, and their paths carry hold buffers for the minimum delay of
      - run
      - basis
    * - top, setup, SS, flow's timer
-     - +6.1 ps
+     - +6.2 ps
      - not named in the flow's report
-     - top-r14
+     - top-r16
      - flow, est. (model)
    * - top, hold, FF, flow's timer
      - +12.8 ps
      - not named in the flow's report
-     - top-r14
+     - top-r16
      - flow, est. (model)
    * - top, setup, func, SS
-     - +9.2 ps
-     - ``c2_req_be[19]`` to ``g_port[2].u_port.head_op[1]``
-     - top-r14
+     - +20.2 ps
+     - ``c3_req_be[31]`` to ``g_port[3].u_port.head_op[0]``
+     - top-r18
      - sign-off, est. (model)
    * - top, setup, func, TT
-     - +172.5 ps
+     - +171.5 ps
      - ``c3_req_be[31]`` to ``g_port[3].u_port.head_op[0]``
-     - top-r14
+     - top-r18
      - sign-off, est. (model)
    * - top, setup, func, FF
-     - +254.0 ps
+     - +254.7 ps
      - ``c3_req_be[31]`` to ``g_port[3].u_port.head_op[0]``
-     - top-r14
+     - top-r18
      - sign-off, est. (model)
    * - top, hold, func, SS
-     - +35.9 ps
-     - ``u_regs.cfg_write`` to ``u_regs.cfg_wstrb[2]``, a scan shift
+     - +33.9 ps
+     - ``u_regs.cfg_wstrb[0]`` to ``u_regs.cfg_write``, a scan shift
        path on ``aclk``
-     - top-r14
+     - top-r18
      - sign-off, est. (model)
    * - top, hold, func, TT
-     - +19.7 ps
+     - +19.9 ps
      - ``u_regs.cfg_write`` to ``u_regs.cfg_wstrb[2]``, a scan shift
        path on ``aclk``
-     - top-r14
+     - top-r18
      - sign-off, est. (model)
    * - top, hold, func, FF
      - +12.6 ps
      - ``g_port[0].u_port.head_wdata[104]`` to ``head_wdata[99]``, a
        scan shift path
-     - top-r14
+     - top-r18
      - sign-off, est. (model)
    * - top, setup, shift, SS
-     - +6,677.8 ps
-     - ``s_axil_awvalid`` to ``u_regs.s_axil_rdata[28]``
-     - top-r14
+     - +6,685.0 ps
+     - ``s_axil_araddr[6]`` to ``u_regs.s_axil_rdata[23]``
+     - top-r18
      - sign-off, est. (model)
    * - top, setup, shift, TT
-     - +6,929.2 ps
-     - ``s_axil_araddr[6]`` to ``u_regs.s_axil_rdata[14]``
-     - top-r14
+     - +6,931.9 ps
+     - ``s_axil_araddr[6]`` to ``u_regs.s_axil_rdata[23]``
+     - top-r18
      - sign-off, est. (model)
    * - top, setup, shift, FF
-     - +7,061.6 ps
+     - +7,062.2 ps
      - ``scan_in[19]`` to the ``scan_in[3]`` pin of ``u_bank2``
-     - top-r14
+     - top-r18
      - sign-off, est. (model)
    * - top, hold, shift, every corner
      - as in func
      - The same paths as in func.
-     - top-r14
+     - top-r18
      - sign-off, est. (model)
    * - partition, setup, func, SS
      - +30.1 ps
      - SRAM read data to ``r_syndrome[30]``
-     - bank-r5
+     - bank-r6
      - sign-off, est. (SRAM)
    * - partition, hold, func, FF
      - +14.1 ps
      - ``u_merge.g_entry[0].wdata[214]`` to ``wdata[221]``, a scan shift
        path
-     - bank-r5
+     - bank-r6
      - sign-off, est. (SRAM)
 
 The flow's timer reads the flow's own extraction and the partition's timing
-model, so its slack is no substitute for the sign-off's.
+model, so its slack is no substitute for the sign-off's. The top's setup
+slack at SS rose from +9.2 ps in release 1.0, whose worst path ran through a
+port buffer that the routed repair had made a delay cell (run record "Barred
+cells in the routed repair", section "Result").
 
 Flat timing reads the routed netlists of both levels with the sign-off's
 extraction of each, so it also times the paths between the top and the four
@@ -354,7 +365,10 @@ partition's model. Setup is timed at SS and hold at FF, and no endpoint fails
 at either corner. Each copy's paths are grouped as paths into the copy from the
 top, paths inside it and paths out of it to the top, and the table gives the
 worst copy of each group. Flat timing applies the constraints' 5% derate to the
-SRAMs as well, where the partition's sign-off uses 10%.
+SRAMs as well, where the partition's sign-off uses 10%. Since release 1.0.1
+the port budgets in flat timing count from the mean clock arrival at the top's
+own registers, as they do in the sign-off, and the copies' registers are left
+out of that mean.
 
 .. list-table::
    :header-rows: 1
@@ -366,50 +380,55 @@ SRAMs as well, where the partition's sign-off uses 10%.
      - run
      - basis
    * - flat, setup, SS, top
-     - +25.5 ps
-     - ``c2_req_be[19]`` to ``g_port[2].u_port.head_op[1]``
-     - top-r14, bank-r5
+     - +17.5 ps
+     - ``c3_req_be[31]`` to ``g_port[3].u_port.head_op[0]``
+     - top-r18, bank-r6
      - flat
    * - flat, setup, SS, into a copy
      - +102.8 ps
      - ``g_arbiter[3].u_arbiter.bank_req_wdata[121]`` to
        ``b_wdata[121]`` of ``u_bank3``
-     - top-r14, bank-r5
+     - top-r18, bank-r6
      - flat
    * - flat, setup, SS, inside a copy
      - +33.6 ps
      - ``m_read_group[11]`` to ``r_syndrome[10]``, in every copy
-     - top-r14, bank-r5
+     - top-r18, bank-r6
      - flat, est. (SRAM)
    * - flat, setup, SS, out of a copy
-     - +85.8 ps
-     - ``u_merge.g_entry[0].wdata[241]`` of ``u_bank3`` to
-       ``scan_out[23]``
-     - top-r14, bank-r5
+     - +103.0 ps
+     - ``rsp_rdata[243]`` of ``u_bank3`` to
+       ``u_response.g_client[1].rdata_held[243]``
+     - top-r18, bank-r6
      - flat
    * - flat, hold, FF, top
      - +12.6 ps
      - ``g_port[0].u_port.head_wdata[104]`` to ``head_wdata[99]``
-     - top-r14, bank-r5
+     - top-r18, bank-r6
      - flat
    * - flat, hold, FF, into a copy
      - +36.9 ps
      - ``g_arbiter[0].u_arbiter.bank_req_wdata[63]`` to
        ``b_wdata[63]`` of ``u_bank0``
-     - top-r14, bank-r5
+     - top-r18, bank-r6
      - flat
    * - flat, hold, FF, inside a copy
      - +14.1 ps
      - ``u_merge.g_entry[0].wdata[214]`` to ``wdata[221]``, in every
        copy
-     - top-r14, bank-r5
+     - top-r18, bank-r6
      - flat, est. (SRAM)
    * - flat, hold, FF, out of a copy
      - +46.0 ps
      - ``rsp_rdata[43]`` of ``u_bank0`` to
        ``u_response.g_client[0].rdata_held[43]``
-     - top-r14, bank-r5
+     - top-r18, bank-r6
      - flat
+
+On the top's worst setup path the flat figure is 2.7 ps below the sign-off's.
+The two timers calculate the delay of the path's last gate differently, on the
+same extraction (run record "Flat timing: port budgets from the top's own
+registers", section "On the release-1.0.1 build").
 
 The chip should not count on more than the port budgets above at the pins.
 
@@ -516,18 +535,20 @@ and its scan ports in the reorder.
 =============  ===========================  ======  ========  =========  ================
 chains         level                        clock   flops     out vs in  run
 =============  ===========================  ======  ========  =========  ================
-0, 1, 2, 4, 5  top                          clk     844 each  true       top-r14
-3, 6           top                          clk     845 each  inverted   top-r14
-7              top                          aclk    93        inverted   top-r14
+0, 1, 2, 4, 5  top                          clk     844 each  true       top-r16
+3, 6           top                          clk     845 each  inverted   top-r16
+7              top                          aclk    93        inverted   top-r16
 8 to 23        chain j of ``u_bankb`` is    clk     706 each  true       bank-r5
                chain 8+4b+j
-all                                                 17,299               top-r14, bank-r5
+all                                                 17,299               top-r16, bank-r5
 =============  ===========================  ======  ========  =========  ================
 
 The scan flops have only an inverting output, so every flop inverts the
 pattern. The column "out vs in" gives the polarity that the scan shift
 simulation traced through the routed netlists of both levels, where the
-partitions' chains also pass inverters.
+partitions' chains also pass inverters. That simulation ran in the release
+build (top-r20 and bank-r7) and traced the same polarity as in 1.0, and the
+run column above names where the flop counts come from.
 
 Mode ``shift`` holds ``scan_en`` high and runs both clock ports at 100 MHz
 from the tester. While ``scan_en`` is high every SRAM enable is forced low and
@@ -540,14 +561,14 @@ After shift every flop and every SRAM word is undefined. The first
 functional edge can even enable an SRAM with the request registers that were
 shifted in. Both resets must follow, and then March LR or a restore, which
 zero-fills because ``contents_valid`` is clear. The scan shift simulation did
-exactly this on the routed netlists of both levels:
+exactly this on the routed netlists of both levels of the release build:
 
 =================================================  ==============  ================
 figure                                             value           run
 =================================================  ==============  ================
-load time of the longest chain at 100 MHz          8.45 us         top-r14
-chains flushed in the scan shift simulation        24 of 24        top-r14, bank-r5
-March LR after shift and both resets, to open      16,128 cycles   top-r14, bank-r5
+load time of the longest chain at 100 MHz          8.45 us         top-r16
+chains flushed in the scan shift simulation        24 of 24        top-r20, bank-r7
+March LR after shift and both resets, to open      16,128 cycles   top-r20, bank-r7
 =================================================  ==============  ================
 
 Error outputs
@@ -599,16 +620,16 @@ the total of the partition's own run.
 ==========================================================  ==========  ================  =============
 item                                                        value       run               basis
 ==========================================================  ==========  ================  =============
-workload length                                             3,097 ns    bank-r5, top-r14  sign-off
-block, total                                                386.5 mW    top-r14           est. (SRAM)
-four partitions, each counted with its own run              361.3 mW    top-r14, bank-r5  est. (SRAM)
-top's own cells (clock, sequential, combinational)          25.21 mW    top-r14           sign-off
-top's own clock                                             3.08 mW     top-r14           sign-off
-one partition, total                                        90.32 mW    bank-r5           est. (SRAM)
-one partition, 12 SRAM macros                               82.33 mW    bank-r5           est. (SRAM)
-one partition, SRAM full-load figure within it              46.0 mW     bank-r5           est. (SRAM)
-one partition, cells (clock, sequential, combinational)     7.98 mW     bank-r5           sign-off
-one partition, clock                                        1.20 mW     bank-r5           sign-off
+workload length                                             3,097 ns    bank-r6, top-r18  sign-off
+block, total                                                386.5 mW    top-r18           est. (SRAM)
+four partitions, each counted with its own run              361.3 mW    top-r18, bank-r6  est. (SRAM)
+top's own cells (clock, sequential, combinational)          25.24 mW    top-r18           sign-off
+top's own clock                                             3.08 mW     top-r18           sign-off
+one partition, total                                        90.32 mW    bank-r6           est. (SRAM)
+one partition, 12 SRAM macros                               82.33 mW    bank-r6           est. (SRAM)
+one partition, SRAM full-load figure within it              46.0 mW     bank-r6           est. (SRAM)
+one partition, cells (clock, sequential, combinational)     7.98 mW     bank-r6           sign-off
+one partition, clock                                        1.20 mW     bank-r6           sign-off
 ==========================================================  ==========  ================  =============
 
 The SRAM power is what the kit's Liberty states plus the specification's
@@ -669,33 +690,39 @@ abstract and timing model in place of each copy.
 =========  =======  =======  ======  ======================================  =============================================
 level      run      verdict  passed  failed                                  not applicable
 =========  =======  =======  ======  ======================================  =============================================
-partition  bank-r5  PASS     28      none                                    frozen, antenna, rebuilt, levels, faults,
-                                                                             record
-top        top-r14  FAIL     25      clocks, sdc, constrained, exceptions    frozen, antenna, rebuilt, faults, record
-top        top-r15  PASS     29      none                                    frozen, antenna, rebuilt, faults, record
+partition  bank-r7  PASS     29      none                                    frozen, antenna, rebuilt, levels, faults
+partition  bank-r6  PASS     29      none                                    frozen, antenna, rebuilt, levels, faults
+top        top-r20  PASS     30      none                                    frozen, antenna, rebuilt, faults
+top        top-r19  PASS     30      none                                    frozen, antenna, rebuilt, faults
 =========  =======  =======  ======  ======================================  =============================================
 
-In top-r14 every item that measures the design passed. The checks clocks,
-sdc, constrained and exceptions failed only on their rows of the project's
-list of expected failures (signoff/pending), which top-r12's timing audit had
-left and which nothing failed under any more. The list was removed and the
-top's sign-off run again on the same layout (top-r15).
+bank-r7 and top-r20 are the whole runs of the release build, and bank-r6 and
+top-r19 the runs under the release bars (``signoff run --release``) on the
+same layouts. Each compared its figures with the record. The top's runs
+read the partition's report of bank-r7 (top-r20) or bank-r6 (top-r19). The
+figures below come from bank-r6 and top-r18. bank-r7 and top-r20 gave the
+same figures, but for the simulation time.
 
 The remaining sign-off figures of both levels:
 
 =============================================  ============  ====================  ====================
-item                                           limit         partition, bank-r5    top, top-r14
+item                                           limit         partition, bank-r6    top, top-r18
 =============================================  ============  ====================  ====================
 DRC violations                                 0             0                     0
 DRC windows checked                            none          63 of 315             360 of 1,800
-markers in rules that stock blocks break too   not judged    33,053 in 10 rules    185,377 in 13 rules
+markers in rules that stock blocks break too   not judged    33,053 in 10 rules    185,385 in 13 rules
 mutants caught, all                            at least 85%  96.7% (29 of 30)      100% (30 of 30)
-mutants caught, control                        at least 70%  100% (20 of 20)       95.0% (19 of 20)
+mutants caught, control                        at least 70%  95.0% (19 of 20)      95.0% (19 of 20)
 line coverage                                  at least 90%  100% (192 of 192)     98.9% (986 of 997)
 branch coverage                                at least 90%  98.6% (69 of 70)      95.0% (384 of 404)
 =============================================  ============  ====================  ====================
 
-The top's coverage counts the partition's RTL as well.
+The top's coverage counts the partition's RTL as well. A release run counts
+only the design's testbench, not the partition bench, so the partition's
+control mutants in bank-r6 are 19 of 20 where bank-r5 caught all 20. bank-r7
+also has 19 of 20, counting the partition bench: it caught that mutant, and
+another, which changes only the clock power of the read-data register and
+which bank-r6 had set aside, survived (see "What was not checked").
 
 What was not checked
 --------------------
@@ -714,71 +741,74 @@ the design. The open items:
      - The kit's SRAM Liberty is typical only, so every path through an
        SRAM at SS and FF, and the power and drop built on the SRAM power,
        are estimates.
-     - top-r14, bank-r5
+     - top-r18, bank-r6
    * - SRAM layout
      - None. DRC and LVS took the SRAMs as black boxes made of their LEF
        pins.
-     - bank-r5
+     - bank-r6
    * - top timing
      - Against the partition's Liberty model, not flat. Flat timing is the
        project's own check and is not part of the sign-off's verdict.
-     - top-r14
+     - top-r18
    * - crosstalk
      - Not analysed at either level, and the router's own noise repairs are
        turned off, because no limit asks for them. The sign-off's extraction
        uses one set of RC rules for the slow and the fast corner, so its two
        corners see the same wire capacitance. Chip wires over the block were
        never present.
-     - top-r14, bank-r5
+     - top-r18, bank-r6
    * - electromigration
      - Not checked, on signal nets or on the grid. The grid analysis
        prints the largest current in a grid segment with no limit applied:
        0.40 mA on VDD and on VSS in the partition, 4.45 mA on VDD and
        8.35 mA on VSS at the top.
-     - top-r14, bank-r5
+     - top-r18, bank-r6
    * - antenna
      - Not checked anywhere, including the SRAM pins and the block's pins,
        because the kit has no antenna rules.
-     - top-r14, bank-r5
+     - top-r18, bank-r6
    * - DRC
      - The deck ran on a fifth of the windows at each level, and markers in
        rules that stock blocks break too were not judged (see "Sign-off
        results").
-     - top-r14, bank-r5
+     - top-r18, bank-r6
    * - LVS
      - ASAP7 has no LVS deck. Metal and vias were traced to the cells' pins,
        no device was extracted, and at the top each partition was traced to
        its pins.
-     - top-r14, bank-r5
+     - top-r18, bank-r6
    * - static drop
      - Static only, with ideal supplies at the bump points and the bump map
        above. No dynamic drop, no package, R0 only.
-     - top-r14, bank-r5
+     - top-r18, bank-r6
    * - power
      - One workload, no glitch power.
-     - top-r14, bank-r5
+     - top-r18, bank-r6
    * - equivalence
      - Proved with ``scan_en`` at 0 only, and the scan outputs are not
        compared. In the partition 32 of 10,040 compare points rest on 20,000
        random cycles instead of a proof.
-     - top-r14, bank-r5
+     - top-r18, bank-r6
    * - scan
      - Shift only. No capture mode is constrained, and no test patterns or
        fault coverage exist. ``scan_en`` is not timed.
-     - top-r14, bank-r5
+     - top-r18, bank-r6
    * - routing rules
      - Nets with a non-default rule were held to the LEF's spacing, not to
        that rule's. Fanout is not limited.
-     - top-r14, bank-r5
+     - top-r18, bank-r6
    * - mutants
-     - The partition's one survivor, within the bars, is an inverted bit of
-       the repair-entry correction that only a second upset shows. The
-       reset of ``rsp_valid``, which the top does not use, is caught only by
-       the partition's own bench. The top's one survivor, a control mutant
-       within the bars, holds ``u_rst_sync.q`` at 1 in the reset of
-       ``bank_req_valid`` in arbiter 1, and the top's bench does not see
-       it.
-     - top-r14, bank-r5
+     - The partition's survivor among all mutants, within the bars, is an
+       inverted bit of the repair-entry correction that only a second upset
+       shows. The reset of ``rsp_valid``, which the top does not use, is
+       caught only by the partition bench, so it survives as a control
+       mutant in the release run, within the bars. The top's one survivor,
+       a control mutant within the bars, holds ``u_rst_sync.q`` at 1 in the
+       reset of ``bank_req_valid`` in arbiter 1, and the top's bench does
+       not see it. In bank-r7 a control mutant that holds the enable of the
+       read-data register's clock gate on survived. It changes only clock
+       power, and bank-r5 and bank-r6 had set it aside by rule.
+     - top-r18, bank-r6, bank-r7
    * - protocol models
      - The Murphi models leave out four clients, scrub reads and refused
        banks, and their wait bound holds for two clients and the engine

@@ -799,9 +799,9 @@ Sizes
 -----
 
 We planned about 20,000 placed cells per partition and 17,000 at the top,
-about 97,000 in all besides the 48 macros. The release build (runs bank-r4 and
-top-r13, counted by scripts/cell_classes.py from the final DEFs, without
-fillers, decaps, taps and macros) gives:
+about 97,000 in all besides the 48 macros. The release-1.0.1 build (runs
+bank-r7 and top-r20, counted by scripts/cell_classes.py from the final DEFs,
+without fillers, decaps, taps and macros) gives:
 
 ============================  ============  ============
 class                         ``ocm_bank``  ``ocm``
@@ -811,24 +811,26 @@ logic                         14,136        13,547
 flops and clock gates         2,832         6,019
 setup repair buffers          2,710         10,929
 slew and wire repair buffers  20            1,128
-hold buffers                  1,800         3,436
+hold buffers                  1,800         3,469
 port buffers                  588           1,946
 clock tree                    204           294
 ties                          4             10
-placed cells                  22,294        37,309
+placed cells                  22,294        37,342
 ============================  ============  ============
 
-That is 126,485 placed cells with the four copies, about 30% over the plan.
+That is 126,518 placed cells with the four copies, about 30% over the plan.
 The function itself (logic, flops and clock gates) lands on the plan, 16,968
 cells in a partition and 19,566 at the top. What sets the rest:
 
 * At the top the setup repair buffers are mostly the repeaters of the spine,
   which carries about 2,350 wires up to 700 um to and from the far pair, and of
   the south band. The port buffers are one for each switching port.
-* Of the top's hold buffers, 2,337 lead to flop data inputs, 405 to scan
-  inputs, 842 to other logic and 9 to ports. The input budgets allow a minimum delay of
-  0 ps, and the port buffers stand at the pins, so the paths from the inputs
-  to the client port registers need padding.
+* Of the top's hold buffers in the 1.0 build, 2,337 lead to flop data inputs,
+  405 to scan inputs, 842 to other logic and 9 to ports. The input budgets
+  allow a minimum delay of 0 ps, and the port buffers stand at the pins, so
+  the paths from the inputs to the client port registers need padding. In
+  1.0.1 the routed repair pads with BUFx2 and BUFx4 in place of the barred HB
+  delay cells, which takes 33 more.
 * Of the partition's hold buffers, 421 lead to SRAM inputs, whose hold time
   is about 50 ps at every corner, 243 to scan inputs between leaf buffers,
   360 to flop data inputs and 786 to other logic. Ordering the chains by
@@ -961,28 +963,30 @@ document had left open:
 Release build
 -------------
 
-The release build is one ``make signoff`` from a clean checkout of commit
-571462f (runs bank-r5 and top-r14). Flat timing reads both levels' final
-netlists with the sign-off's parasitics, setup at SS and hold at FF, for each
-placed copy (in ps):
+The release build of 1.0.1 is one ``make signoff`` from a clean checkout of
+commit deb1f52 (runs bank-r7 and top-r20). Flat timing reads both levels'
+final netlists with the sign-off's parasitics, setup at SS and hold at FF,
+for each placed copy (in ps):
 
 ========  ======  =================  ================  =================
 copy      orient  request (to copy)  inside the copy   response (from)
 ========  ======  =================  ================  =================
-u_bank0   R0      +218.6 / +36.9     +33.6 / +14.1     +174.9 / +46.0
-u_bank1   MY      +242.6 / +48.3     +33.6 / +14.1     +161.5 / +49.8
-u_bank2   R0      +120.3 / +179.6    +33.6 / +14.1     +123.2 / +138.8
-u_bank3   MY      +102.8 / +178.5    +33.6 / +14.1     +85.8 / +135.8
+u_bank0   R0      +202.9 / +36.9     +33.6 / +14.1     +182.4 / +46.0
+u_bank1   MY      +226.9 / +48.3     +33.6 / +14.1     +176.2 / +49.8
+u_bank2   R0      +120.3 / +181.2    +33.6 / +14.1     +123.2 / +138.8
+u_bank3   MY      +102.8 / +180.1    +33.6 / +14.1     +103.0 / +135.8
 ========  ======  =================  ================  =================
 
-Paths of the top alone meet with +25.5 ps of setup and +12.6 ps of hold.
-The sign-off gives +30.1 ps of setup and +14.1 ps of hold in the partition and
-+9.2 ps and +12.6 ps at the top. The read latency is 7 cycles to every bank.
-The workload draws 386.5 mW in the block at the typical corner, 90.3 mW of it
-in each partition and 82.3 mW of that in its SRAMs (an estimate, which adds
-the kit's Liberty power of the SRAMs to their full-load figure). The static drop is 0.365% in the partition and
-1.417% at the top, 1.782% together. The figures that rest on the SRAMs'
-typical-only model are estimates.
+Paths of the top alone meet with +17.5 ps of setup and +12.6 ps of hold,
+with the port budgets counted from the top's own registers as in the
+sign-off. The sign-off gives +30.1 ps of setup and +14.1 ps of hold in the
+partition and +20.2 ps and +12.6 ps at the top. The read latency is 7 cycles
+to every bank. The workload draws 386.5 mW in the block at the typical
+corner, 90.3 mW of it in each partition and 82.3 mW of that in its SRAMs (an
+estimate, which adds the kit's Liberty power of the SRAMs to their full-load
+figure). The static drop is 0.365% in the partition and 1.418% at the top,
+1.783% together. The figures that rest on the SRAMs' typical-only model are
+estimates.
 
 RTL freeze
 ----------

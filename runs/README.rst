@@ -1,8 +1,27 @@
 Runs
 ====
 
-Release 1.0 (tag ``v1.0``) rests on the release build of commit 571462f
-(bank-r5 and top-r14) and the top's sign-off run top-r15 on the same layout.
+Releases
+--------
+
+A release is named by the commit whose build it rests on. The records
+commit holds the figures in signoff.csv that the build's record check
+compares. The run rows, records and documents of a release land after it.
+
+=======  ============  ==============  ==================================================
+version  build commit  records commit  change
+=======  ============  ==============  ==================================================
+1.0      571462f       a133988         first release; bank-r5 and top-r14, top-r15 repeated
+                                       the top's whole run without the pending list
+1.0.1    deb1f52       deb1f52         the routed repair keeps the barred cells out, the final
+                                       stage fails on one, ``make signoff`` compares its
+                                       record, flat timing counts the top's budgets as the
+                                       sign-off does; bank-r7 and top-r20, release runs
+                                       bank-r6 and top-r19
+=======  ============  ==============  ==================================================
+
+Runs
+----
 
 Every run that decided something is listed here, failed ones too. Slack is
 setup at SS (0.63 V, 100 C) with 5% derates and 28 ps of uncertainty, in ps,
@@ -12,7 +31,7 @@ before any hold repair unless the stage is after the clock tree. Area is the
 die. A record in this folder explains each run whose name is linked.
 
 Partition ``ocm_bank``
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 run        stage reached          WNS         TNS           hold      overflow    DRC       cells  area (um2)
@@ -39,6 +58,8 @@ bank-v4    sign-off               +20.2       0             +14.0     0         
 bank-r4    final                  +15.7       0             +14.2     0           0         22294  86.4 x 345.6
 bank-r4    sign-off               +30.1       0             +14.1     0           0         22294  86.4 x 345.6
 bank-r5    sign-off               +30.1       0             +14.1     0           0         22294  86.4 x 345.6
+bank-r6    sign-off, release      +30.1       0             +14.1     0           0         22294  86.4 x 345.6
+bank-r7    sign-off               +30.1       0             +14.1     0           0         22294  86.4 x 345.6
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * bank-p1a and bank-p1b: bank_placement_density.rst.
@@ -62,9 +83,15 @@ bank-r5    sign-off               +30.1       0             +14.1     0         
 * bank-r5 is the release build of ``make signoff`` on commit 571462f from a
   clean checkout, whose script only differs in the order of the two sign-off
   runs. Its layout is the same as bank-r4's.
+* bank-r6 is ``signoff run --release`` on the partition of the build of
+  commit 875d3bb, whose routed repair reads the barred-cell list. Its final
+  DEF and views are the same, byte for byte, as bank-r5's, and it gave
+  SIGNOFF PASS with the record check comparing (barred_cells.rst).
+* bank-r7 is the partition of the release-1.0.1 build, ``make signoff`` on
+  commit deb1f52 from a clean checkout, with the record check comparing.
 
 Top ``ocm``
------------
+~~~~~~~~~~~
 
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 run        stage reached          WNS         TNS           hold      overflow    DRC       cells  area (um2)
@@ -96,6 +123,12 @@ top-r13    final                  +6.1        0             +12.8     0 (4)     
 top-r13    sign-off, part         +9.2        0             +12.6     0           n/a       37309  232.8 x 745.2
 top-r14    sign-off               +9.2        0             +12.6     0           0         37309  232.8 x 745.2
 top-r15    sign-off               +9.2        0             +12.6     0           0         37309  232.8 x 745.2
+top-r16    final                  +6.2        0             +12.8     0 (4)       0         37342  232.8 x 745.2
+top-r16    sign-off               +20.2       0             +12.6     0           0         37342  232.8 x 745.2
+top-r17    sign-off, release      n/a         n/a           n/a       0           n/a       37342  232.8 x 745.2
+top-r18    sign-off               +20.2       0             +12.6     0           0         37342  232.8 x 745.2
+top-r19    sign-off, release      +20.2       0             +12.6     0           0         37342  232.8 x 745.2
+top-r20    sign-off               +20.2       0             +12.6     0           0         37342  232.8 x 745.2
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * top-p1 to top-p3 ran on a stand-in abstract of the partition (its real pin
@@ -132,3 +165,23 @@ top-r15    sign-off               +9.2        0             +12.6     0         
   pending list removed (commit ff0daa0). It gave SIGNOFF PASS. The whole
   sign-off runs of top-r15 and bank-r5 are in signoff_ocm.txt and
   signoff_ocm_bank.txt.
+* top-r16 is the top of the build of commit 875d3bb, whose routed repair
+  reads the barred-cell list: no barred cell, 37,342 placed cells
+  (barred_cells.rst). Its whole sign-off run read a copy of bank-r5's report
+  as the partition's. The partition's DEF is the same, but its GDS holds the
+  time it was written, so the check ``levels`` failed (no run of the
+  partition had judged this GDS), and the power and IR checks ran without
+  the partition's figures (25.2 mW, 0.889%). The run gave SIGNOFF FAIL, and
+  the figures that it recorded were not kept.
+* top-r17 is ``signoff run --release`` on the same layout beside top-r16,
+  with the same copied report. It was stopped after 75 minutes, before its
+  audit had finished, once top-r16 had shown the fault.
+* top-r18 is the whole sign-off run of the same layout with bank-r6's report
+  as the partition's, with ``--record``. It gave SIGNOFF PASS, and its
+  figures are the top's record in signoff.csv since commit deb1f52.
+* top-r19 is ``signoff run --release`` on the same layout beside top-r18. It
+  gave SIGNOFF PASS, with its record check comparing.
+* top-r20 is the top of the release-1.0.1 build, ``make signoff`` on commit
+  deb1f52 from a clean checkout, with the record check comparing. The whole
+  sign-off runs of top-r20 and bank-r7 and the release runs top-r19 and
+  bank-r6 are in signoff_ocm.txt and signoff_ocm_bank.txt.

@@ -89,5 +89,10 @@ Runs
   ones above. Its record was thrown away.
 * top-r17: ``signoff run --release`` beside top-r16 on the same report,
   stopped when top-r16 showed the fault.
-* top-r18 and top-r19: the whole sign-off with ``--record`` and the release
-  run, with bank-r6's report as the partition's.
+* top-r18: the whole sign-off with ``--record``, with bank-r6's report as the
+  partition's, SIGNOFF PASS. Its figures are the top's record.
+* top-r19: ``signoff run --release`` beside top-r18, SIGNOFF PASS.
+* bank-r7 and top-r20: ``make signoff`` on commit deb1f52 from a clean
+  checkout, with the record checks comparing, SIGNOFF PASS at both levels.
+  Its final DEFs and netlists are byte for byte those of this build, and
+  both final stages found no barred cell.

@@ -155,3 +155,29 @@ sign-off's early one, but we did not trace it.
 None of these paths is the worst of its group today. If an output port path
 ever becomes the worst, though, the flat "top" figure will read below the
 sign-off's.
+
+On the release-1.0.1 build
+--------------------------
+
+The same comparison on the build of commit deb1f52 (sign-off runs bank-r6
+and top-r18, whose parasitics the flat timing read):
+
+===========  ================  ===============  ==========================================
+check        flat timing       sign-off         worst path of the top
+===========  ================  ===============  ==========================================
+setup at SS  +17.5             +20.2            ``c3_req_be[31]`` to
+                                                ``g_port[3].u_port.head_op[0]``, in both
+hold at FF   +12.6             +12.6            ``g_port[0].u_port.head_wdata[104]`` to
+                                                ``head_wdata[99]``, in both
+===========  ================  ===============  ==========================================
+
+The flat run is 2.7 ps below the sign-off on the setup path. Its reference
+pin (``g_arbiter[3].u_arbiter.merge_addr[3]``, late arrival 649.3 ps) lies
+0.7 ps earlier than the sign-off's (``g_port[2].u_port.head_wdata[3]``,
+650.0 ps), which reads in the flat run's favour. The data path is 3.6 ps
+longer flat (406.0 against 402.4 ps). Every stage agrees within 0.1 ps
+except the last, the wire into ``_30359_/A2`` and the AO32x1 itself:
+34.1 ps flat (1.6 ps of it wire) against 30.4 ps in the sign-off, at the same
+output slew and load. Both read the same SPEF, so the difference comes from
+the two timers' delay calculation of that stage, which we did not split
+further. Capture clock and setup time agree to 0.2 ps.

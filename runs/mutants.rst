@@ -39,3 +39,24 @@ survivors remain, and no port can show either:
   its own registered copy of the reset is still low, so ``b_valid`` is
   cleared and the captured request is dropped. ``bank_req_valid`` feeds
   nothing else. This holds for any reset length, including power-up.
+
+Release 1.0.1 (bank-r6, bank-r7, top-r18 to top-r20)
+----------------------------------------------------
+
+The mutants are drawn as in 1.0, and the same two survivors remain. In the
+partition's run of the release build (bank-r7), one more control mutant
+survived, which bank-r5 and bank-r6 had set aside by the sign-off's rule for
+mutants that change only a RAM's idle pins or unused reads:
+
+* Survivor 108 holds ``m_read`` at 1. ``m_read`` is only the enable of the
+  clock gate in front of ``r_data`` and ``r_syndrome``, which then capture on
+  every cycle. Every reader of those registers (the response data and status,
+  the BIST fail flags, the merge capture and the repair decode) takes them
+  only in the cycle after a read access, when ``m_read`` is 1 anyway, so the
+  mutant changes the register's clock power and nothing that any port or
+  later register sees. No test can catch it. The partition still passes its
+  bar with 19 of 20 control mutants caught (95%), 18 of 20 by its own bench
+  alone (90%).
+
+The same RTL and the same draw gave "set aside" in bank-r6 and "survived" in
+bank-r7, so the sign-off's rule does not always decide this mutant alike.
