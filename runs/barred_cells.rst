@@ -96,3 +96,7 @@ Runs
   checkout, with the record checks comparing, SIGNOFF PASS at both levels.
   Its final DEFs and netlists are byte for byte those of this build, and
   both final stages found no barred cell.
+
+``make handoff`` on the release build took 90 seconds, and none of its three
+netlists (partition, top, flat) names an HB delay cell or any of the four xp
+cells that 1.0 held.
