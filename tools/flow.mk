@@ -216,6 +216,23 @@ BARRED_DEF ?= $(FINAL_DIR)/$(DESIGN_NAME).def
 barred-check:
 	@$(call BARRED_CHECK,$(BARRED_DEF))
 
+# CLOCK ARRIVAL OF THE REQUEST REGISTERS
+# The registers behind the client request inputs, with their clock arrival at
+# the fast corner against the mean that the input budgets count from, read on
+# a routed top (HOLD_BUILD, this build's by default).
+HOLD_BUILD ?= $(BUILD_DIR)
+HOLD_REPORT ?= $(HOLD_BUILD)/hold_arrival.tsv
+
+.PHONY: hold-arrival
+hold-arrival:
+	$(ORFS) vars > /dev/null && . $(OBJECTS)/vars.sh && \
+	HOLD_LIB_FILES="$$(echo "$$FAST_LIB_FILES" | sed 's|$(PROJECT_DIR)/$(BUILD_DIR)/../|$(abspath $(HOLD_BUILD))/../|g')" \
+	HOLD_ODB=$(HOLD_BUILD)/final/$(DESIGN_NAME).odb HOLD_SPEF=$(HOLD_BUILD)/final/$(DESIGN_NAME).spef \
+	HOLD_SDC=$(SDC_FILE) HOLD_CLOCK=clk HOLD_PORTS='c*_req_*' HOLD_REPORT=$(HOLD_REPORT) \
+	$(PNR_EXE) -exit -no_init -threads $(THREADS) flow/scripts/hold_arrival.tcl > $(HOLD_REPORT:.tsv=.log) 2>&1 || \
+	  { tail -20 $(HOLD_REPORT:.tsv=.log); exit 1; }
+	@tail -5 $(HOLD_REPORT:.tsv=.log)
+
 # PARTITION VIEWS
 # The abstract and one Liberty model per corner, each corner in a session of
 # its own: with several corners loaded, the fast model got the slow
