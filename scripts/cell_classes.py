@@ -15,6 +15,7 @@ RULES = [
     ("hold buffer", r"^hold\d", None),
     ("clock tree", r"^(clkbuf|clkload|sram_clkbuf|delaybuf|cts)", None),
     ("port buffer", r"^(input|output)\d", None),
+    ("spine repeater", r"^spine\d", None),
     ("setup repair buffer", r"^(rebuffer|split|gain)\d", None),
     ("slew and wire repair buffer", r"^(load_slew|wire|max_length|fanout|max_cap|repair)\d", None),
     ("tie", None, r"^TIE"),

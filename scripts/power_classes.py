@@ -13,7 +13,7 @@ from cell_classes import classify, read_components  # noqa: E402
 
 ROWS = [
     ("clock tree", ("clock tree",)),
-    ("repeaters", ("setup repair buffer", "slew and wire repair buffer")),
+    ("repeaters", ("spine repeater", "setup repair buffer", "slew and wire repair buffer")),
     ("hold buffers", ("hold buffer",)),
     ("port buffers", ("port buffer",)),
     ("logic", ("logic",)),

@@ -12,7 +12,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from cell_classes import classify  # noqa: E402
 
-REPEATER_CLASSES = ("setup repair buffer", "slew and wire repair buffer")
+REPEATER_CLASSES = ("spine repeater", "setup repair buffer", "slew and wire repair buffer")
 GROUPS = ("far-pair requests", "far-pair responses", "near pair", "south band", "band logic above the band",
           "control")
 POSITIONS = ("spine", "south band", "channel", "over a partition", "beside a partition")

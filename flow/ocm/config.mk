@@ -29,7 +29,7 @@ LEVEL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* DHL* 
 export DIE_AREA = 0 0 232.8 745.2
 export CORE_AREA = 0 0 232.8 745.2
 export OCM_BAND_HEIGHT = 48.6
-export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/top_estimates.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/scripts/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/top_macros.tcl
@@ -44,13 +44,26 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_fastroute.tcl
 
+# ESTIMATES
+# Every step from the floorplan on prices wires by the extraction rules.
+export ESTIMATE_RULES_TCL = $(PROJECT_DIR)/tools/hooks/estimate_rules.tcl
+
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# The spine's lower half holds the ports, crossbar and response logic beside the near pair's pins; 50% gives it
+# more room than the 60% that the timing-driven placement used.
+export PLACE_DENSITY = 0.50
 export SCAN_CHAINS = clk 7 aclk 1
 export SCAN_NO_END = *first_stage*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+# Global placement is not timing driven. Its timing mode buffered every spine wire at the average layer's optimum
+# (10,316 repeaters); the spine wires get planned repeaters after it, and the repairs take the rest.
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/spine_repeaters.tcl
+export SPINE_REPEATER_STEP = 150
+export SPINE_REPEATER_CELL = BUFx4_ASAP7_75t_L
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/top_estimates.tcl
 # Before the repair after placement, every port gets its buffer back where repair took it, and its net is kept.
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/port_buffers.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_port_buffers.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_place_report.tcl
 
 # REPORTS
@@ -85,7 +98,10 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_post_grt.tcl
 export ROUTED_SETUP_MARGIN = 5
 export ROUTED_HOLD_MARGIN = 8
 # The partitions' layout is merged into the GDS. Their SRAMs have none and stay empty.
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_report.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_route_report.tcl
+# After the routed repair, cells with more setup slack than this at the slow corner are made smaller or slower (LVT to
+# RVT), and the touched nets are routed again. The flow's worst setup came within 4 ps of the sign-off's in 1.0.1.
+export DOWNSIZE_SETUP_MARGIN = 15
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_final.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_final_report.tcl
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/ocm_bank/final/ocm_bank.gds

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] top_estimates.tcl]
+
 source [file join [file dirname [info script]] top_fastroute.tcl]
 
 # RESERVES AT GLOBAL ROUTE

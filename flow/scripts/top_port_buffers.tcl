@@ -1,0 +1,2 @@
+source $::env(ESTIMATE_RULES_TCL)
+source [file join [file dirname [info script]] port_buffers.tcl]

@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] route_report.tcl]
+
+# DOWNSIZING
+# Cells on paths with more than DOWNSIZE_SETUP_MARGIN of setup slack at the slow corner are made smaller or slower
+# (LVT to RVT) on the extracted routed design, and the touched nets are routed again. The router's extraction is read
+# before and after, and any end that misses the routed margins after it is repaired again.
+source $::env(ESTIMATE_RULES_TCL)
+proc routed_figures {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  list [rsz::design_area] [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]
+}
+lassign [routed_figures] area_before setup_before hold_before
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin $::env(DOWNSIZE_SETUP_MARGIN)
+detailed_placement
+global_route -end_incremental
+detailed_route {*}$::all_args
+lassign [routed_figures] area_after setup_after hold_after
+puts [format "downsizing: cell area %.1f -> %.1f um2, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+  [expr {$area_before * 1e12}] [expr {$area_after * 1e12}] [expr {$setup_before * 1e12}] [expr {$setup_after * 1e12}] \
+  [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}]]
