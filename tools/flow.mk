@@ -221,14 +221,15 @@ barred-check:
 # the fast corner against the mean that the input budgets count from, read on
 # a routed top (HOLD_BUILD, this build's by default).
 HOLD_BUILD ?= $(BUILD_DIR)
-HOLD_REPORT ?= $(HOLD_BUILD)/hold_arrival.tsv
+HOLD_CORNER ?= fast
+HOLD_REPORT ?= $(HOLD_BUILD)/hold_arrival$(if $(filter slow,$(HOLD_CORNER)),_slow).tsv
 
 .PHONY: hold-arrival
 hold-arrival:
 	$(ORFS) vars > /dev/null && . $(OBJECTS)/vars.sh && \
-	HOLD_LIB_FILES="$$(echo "$$FAST_LIB_FILES" | sed 's|$(PROJECT_DIR)/$(BUILD_DIR)/../|$(abspath $(HOLD_BUILD))/../|g')" \
+	HOLD_LIB_FILES="$$(echo "$$$(if $(filter slow,$(HOLD_CORNER)),SLOW,FAST)_LIB_FILES" | sed 's|$(PROJECT_DIR)/$(BUILD_DIR)/../|$(abspath $(HOLD_BUILD))/../|g')" \
 	HOLD_ODB=$(HOLD_BUILD)/final/$(DESIGN_NAME).odb HOLD_SPEF=$(HOLD_BUILD)/final/$(DESIGN_NAME).spef \
-	HOLD_SDC=$(SDC_FILE) HOLD_CLOCK=clk HOLD_PORTS='c*_req_*' HOLD_REPORT=$(HOLD_REPORT) \
+	HOLD_SDC=$(SDC_FILE) HOLD_CORNER=$(HOLD_CORNER) HOLD_CLOCK=clk HOLD_PORTS='c*_req_*' HOLD_REPORT=$(HOLD_REPORT) \
 	$(PNR_EXE) -exit -no_init -threads $(THREADS) flow/scripts/hold_arrival.tcl > $(HOLD_REPORT:.tsv=.log) 2>&1 || \
 	  { tail -20 $(HOLD_REPORT:.tsv=.log); exit 1; }
 	@tail -5 $(HOLD_REPORT:.tsv=.log)
