@@ -753,14 +753,22 @@ def arrival_table(out, path, netlist, groups):
                 header[parts[0]] = parts[1:]
             elif words[0] == "port":
                 continue
-            elif len(words) == 6:
+            elif len(words) in (6, 8):
                 arrival, minus_mean, distance = (float(value) for value in words[3:6])
-                entry = registers.setdefault(words[1], [arrival, minus_mean, distance])
+                slacks = [float(value) for value in words[6:8]] or [math.inf, math.inf]
+                entry = registers.setdefault(words[1], [arrival, minus_mean, distance] + slacks)
                 entry[2] = min(entry[2], distance)
+                entry[3] = min(entry[3], slacks[0])
+                entry[4] = min(entry[4], slacks[1])
             else:
                 raise CensusError(f"{path}:{number}: cannot read line")
     if "mean_clock_arrival" not in header or not registers:
         raise CensusError(f"{path}: no mean arrival or no register")
+    # The slack columns are worst over each register's pins, setup and hold at the libraries the table names.
+    slack_names = []
+    if all(value[3] != math.inf for value in registers.values()):
+        libraries = " ".join(header.get("libraries", ["?"]))
+        slack_names = [f"setup slack ({libraries})", f"hold slack ({libraries})"]
     padded = set()
     for instance, (root, group) in groups.items():
         if netlist.cells[instance]["class"] != "hold buffer":
@@ -773,17 +781,18 @@ def arrival_table(out, path, netlist, groups):
                           ("behind a hold buffer", {name: value for name, value in registers.items() if name in padded}),
                           ("without one", {name: value for name, value in registers.items() if name not in padded})):
         if not chosen:
-            rows.append([label, 0] + ["n/a"] * 6)
+            rows.append([label, 0] + ["n/a"] * (6 + len(slack_names)))
             continue
         offsets = quantiles([value[1] for value in chosen.values()])
         distances = quantiles([value[2] for value in chosen.values()])
+        worst = [f"{min(value[3 + index] for value in chosen.values()):+.1f}" for index in range(len(slack_names))]
         rows.append([label, len(chosen), f"{offsets[0]:+.1f}", f"{offsets[2]:+.1f}", f"{offsets[4]:+.1f}",
-                     f"{distances[0]:.0f}", f"{distances[2]:.0f}", f"{distances[4]:.0f}"])
+                     f"{distances[0]:.0f}", f"{distances[2]:.0f}", f"{distances[4]:.0f}"] + worst)
     out.append("")
     out.append(f"mean clock arrival over the top's registers {float(header['mean_clock_arrival'][0]):.1f} ps, "
                f"reference pin {' '.join(header.get('reference_pin', ['?']))}")
     table(out, "REQUEST REGISTERS: clock arrival less the mean (ps), distance from the port's pin (um)",
-          ["registers", "count", "min", "median", "max", "distance min", "median", "max"], rows)
+          ["registers", "count", "min", "median", "max", "distance min", "median", "max"] + slack_names, rows)
 
 
 def below(netlist, instance):

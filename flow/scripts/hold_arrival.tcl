@@ -1,5 +1,5 @@
 # LIBRARIES AND LAYOUT
-# One corner only: the fast libraries, since the request inputs' hold is judged there.
+# One corner a session: the fast libraries for hold, the slow ones for setup.
 foreach library $::env(HOLD_LIB_FILES) {
   read_liberty $library
 }
@@ -86,7 +86,8 @@ puts $out "# clock $clock_name, rise $rise, registers [dict size $arrivals]"
 puts $out "# mean_clock_arrival $mean"
 puts $out "# mean_over_registers $own_mean"
 puts $out "# reference_pin [get_full_name $reference] [clock_arrival $reference $clock_name $rise]"
-puts $out [join {port register pin arrival minus_mean distance_um} "\t"]
+puts $out "# libraries $::env(HOLD_CORNER)"
+puts $out [join {port register pin arrival minus_mean distance_um setup_slack hold_slack} "\t"]
 set ports [get_ports $::env(HOLD_PORTS)]
 if {![llength $ports]} {
   error "no port matches $::env(HOLD_PORTS)"
@@ -113,8 +114,8 @@ foreach port $ports {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
     set distance [expr {(abs($x - $port_x) + abs($y - $port_y)) / [$block getDbUnitsPerMicron]}]
     set arrival [dict get $arrivals $cell_name]
-    puts $out [format "%s\t%s\t%s\t%.2f\t%.2f\t%.2f" $port_name $cell_name [get_property $end lib_pin_name] \
-      $arrival [expr {$arrival - $mean}] $distance]
+    puts $out [format "%s\t%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f" $port_name $cell_name [get_property $end lib_pin_name] \
+      $arrival [expr {$arrival - $mean}] $distance [get_property $end slack_max] [get_property $end slack_min]]
     incr found
   }
 }
