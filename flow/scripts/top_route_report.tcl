@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] route_report.tcl]
 # DOWNSIZING
 # Cells on paths with more than DOWNSIZE_SETUP_MARGIN of setup slack at the slow corner are made smaller or slower
 # (LVT to RVT) on the extracted routed design, and the touched nets are routed again. The router's extraction is read
-# before and after, and any end that misses the routed margins after it is repaired again.
+# before and after for the log line. Nothing is repaired after it, and the final report gives the slack it leaves.
 source $::env(ESTIMATE_RULES_TCL)
 proc routed_figures {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
