@@ -92,6 +92,19 @@ set ports [get_ports $::env(HOLD_PORTS)]
 if {![llength $ports]} {
   error "no port matches $::env(HOLD_PORTS)"
 }
+
+# Worst setup and hold slack at each register pin over the paths that start at these inputs, in ps.
+proc input_slacks {ports delay} {
+  set slacks {}
+  foreach path_end [find_timing_paths -from $ports -path_delay $delay -group_path_count 1000000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set slacks [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]
+  }
+  return $slacks
+}
+set setup_slacks [input_slacks $ports max]
+set hold_slacks [input_slacks $ports min]
+
 set found 0
 foreach port $ports {
   set port_name [get_full_name $port]
@@ -115,7 +128,7 @@ foreach port $ports {
     set distance [expr {(abs($x - $port_x) + abs($y - $port_y)) / [$block getDbUnitsPerMicron]}]
     set arrival [dict get $arrivals $cell_name]
     puts $out [format "%s\t%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f" $port_name $cell_name [get_property $end lib_pin_name] \
-      $arrival [expr {$arrival - $mean}] $distance [get_property $end slack_max] [get_property $end slack_min]]
+      $arrival [expr {$arrival - $mean}] $distance [dict get $setup_slacks $end_name] [dict get $hold_slacks $end_name]]
     incr found
   }
 }
