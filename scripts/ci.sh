@@ -51,6 +51,7 @@ echo "== $cores cores: $function_cores for the function group, $flow_threads for
   step unit make --no-print-directory unit
   step unit_mutants_case sh tests/cases/bench_mutants_bad.sh unit
   step xprop make --no-print-directory xprop
+  step congestion_map_bad_case sh tests/cases/congestion_map_bad.sh
 ) &
 function_group=$!
 
