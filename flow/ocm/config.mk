@@ -100,7 +100,7 @@ export ROUTED_HOLD_MARGIN = 8
 # The partitions' layout is merged into the GDS. Their SRAMs have none and stay empty.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_route_report.tcl
 # After the routed repair, cells with more setup slack than this at the slow corner are made smaller or slower (LVT to
-# RVT), and the touched nets are routed again. The flow's worst setup came within 4 ps of the sign-off's in 1.0.1.
+# RVT), and the touched nets are routed again. The paths into the far pair keep their cells (top_route_report.tcl).
 export DOWNSIZE_SETUP_MARGIN = 15
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_final.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_final_report.tcl
