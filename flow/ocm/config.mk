@@ -102,6 +102,8 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_route_report.tcl
 # After the routed repair, cells with more setup slack than this at the slow corner are made smaller or slower (LVT to
 # RVT), and the touched nets are routed again. The paths into the far pair keep their cells (top_route_report.tcl).
 export DOWNSIZE_SETUP_MARGIN = 15
+# Sizes that the sign-off asked for, set on the routed design with the downsizing.
+export ECO_SIZES_TCL = $(PROJECT_DIR)/flow/ocm/eco_sizes.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_final.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_final_report.tcl
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/ocm_bank/final/ocm_bank.gds

@@ -27,10 +27,11 @@ foreach cell [get_fanin -to $far_inputs -flat -only_cells] {
     lappend far_cells $cell
   }
 }
-set_dont_touch $far_cells
 puts "downsizing: [llength $far_cells] cells on paths into the far pair kept"
 
 global_route -start_incremental
+source $::env(ECO_SIZES_TCL)
+set_dont_touch $far_cells
 repair_timing -recover_power 100 -setup_margin $::env(DOWNSIZE_SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental
