@@ -2,20 +2,20 @@ name,figure,value
 ocm,bench_read_latency_max_cycles,7
 ocm,bench_read_latency_min_cycles,7
 ocm,bench_throughput_gbps,136.46
-ocm,cell_area_um2,5087.03
+ocm,cell_area_um2,4672.06
 ocm,core_area_um2,173415
 ocm,die_area_um2,173483
 ocm,excepted_endpoints,8
 ocm,exceptions,7
-ocm,hold_slack_ns,0.012605
+ocm,hold_slack_ns,0.010389
 ocm,max_delays_ns,12.814
 ocm,period_ns,0.938
-ocm,power_mw,386.516
+ocm,power_mw,386.001
 ocm,read_latency_spread_cycles,0
-ocm,setup_slack_ns,0.020151
+ocm,setup_slack_ns,0.017935
 ocm,synth_cells,19940
 ocm,timed_endpoints,28720
-ocm,wire_length_um,1.22284e+06
+ocm,wire_length_um,1.26969e+06
 ocm_bank,bench_read_latency_max_cycles,7
 ocm_bank,bench_read_latency_min_cycles,7
 ocm_bank,bench_throughput_gbps,136.46
