@@ -18,6 +18,13 @@ version  build commit  records commit  change
                                        record, flat timing counts the top's budgets as the
                                        sign-off does; bank-r7 and top-r20, release runs
                                        bank-r6 and top-r19
+1.1      afa4be1       afa4be1         the top's repair cells taken out at their causes:
+                                       placement without timing mode, planned spine
+                                       repeaters, estimates from the extraction rules,
+                                       routed downsizing and a slew ECO; the partition
+                                       unchanged byte for byte; bank-r11 and top-r25,
+                                       release build bank-r12 and top-r26, release runs
+                                       bank-r9 and top-r27
 =======  ============  ==============  ==================================================
 
 Runs
@@ -60,6 +67,11 @@ bank-r4    sign-off               +30.1       0             +14.1     0         
 bank-r5    sign-off               +30.1       0             +14.1     0           0         22294  86.4 x 345.6
 bank-r6    sign-off, release      +30.1       0             +14.1     0           0         22294  86.4 x 345.6
 bank-r7    sign-off               +30.1       0             +14.1     0           0         22294  86.4 x 345.6
+bank-m1    final                  +15.7       0             +14.2     0           0         22294  86.4 x 345.6
+bank-r8    sign-off               +30.1       0             +14.1     0           0         22294  86.4 x 345.6
+bank-r9    sign-off, release      +30.1       0             +14.1     0           0         22294  86.4 x 345.6
+bank-r10   sign-off               +30.1       0             +14.1     0           0         22294  86.4 x 345.6
+bank-r11   sign-off               +30.1       0             +14.1     0           0         22294  86.4 x 345.6
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * bank-p1a and bank-p1b: bank_placement_density.rst.
@@ -89,6 +101,14 @@ bank-r7    sign-off               +30.1       0             +14.1     0         
   SIGNOFF PASS with the record check comparing (barred_cells.rst).
 * bank-r7 is the partition of the release-1.0.1 build, ``make signoff`` on
   commit deb1f52 from a clean checkout, with the record check comparing.
+* bank-m1 is the partition of commit deb1f52 built again beside the 1.1
+  runs. Its final DEF, netlist, SPEF, abstract and timing models are byte
+  for byte those of bank-r8, so the partition of release 1.1 is that of
+  1.0.1. The GDS differs only in the time it was written.
+* bank-r8 is the partition of ``make signoff RECORD=1`` beside top-r23. It
+  gave SIGNOFF PASS with the same figures as bank-r7. bank-r9 is
+  ``signoff run --release`` on the same layout, with SIGNOFF PASS and the
+  record check comparing.
 
 Top ``ocm``
 ~~~~~~~~~~~
@@ -129,6 +149,56 @@ top-r17    sign-off, release      n/a         n/a           n/a       0         
 top-r18    sign-off               +20.2       0             +12.6     0           0         37342  232.8 x 745.2
 top-r19    sign-off, release      +20.2       0             +12.6     0           0         37342  232.8 x 745.2
 top-r20    sign-off               +20.2       0             +12.6     0           0         37342  232.8 x 745.2
+top-m1     final                  +6.2        0             +12.8     0           0         37342  232.8 x 745.2
+top-a1     placement              n/a         n/a           n/a       n/a         n/a       33106  232.8 x 745.2
+top-a2     placement              n/a         n/a           n/a       n/a         n/a       33014  232.8 x 745.2
+top-a3     placement              n/a         n/a           n/a       n/a         n/a       29443  232.8 x 745.2
+top-a4     placement              n/a         n/a           n/a       n/a         n/a       33430  232.8 x 745.2
+top-a5     placement              n/a         n/a           n/a       n/a         n/a       33288  232.8 x 745.2
+top-a6     placement              n/a         n/a           n/a       n/a         n/a       n/a    232.8 x 745.2
+top-a7     placement              -395        n/a           n/a       n/a         n/a       n/a    232.8 x 745.2
+top-a8     placement              n/a         n/a           n/a       n/a         n/a       n/a    232.8 x 745.2
+top-a9     placement              n/a         n/a           n/a       n/a         n/a       30263  232.8 x 745.2
+top-a10    placement              n/a         n/a           n/a       n/a         n/a       30500  232.8 x 745.2
+top-a11    placement              n/a         n/a           n/a       n/a         n/a       31364  232.8 x 745.2
+top-a12    placement              n/a         n/a           n/a       n/a         n/a       33789  232.8 x 745.2
+top-a13    placement              n/a         n/a           n/a       n/a         n/a       30997  232.8 x 745.2
+top-b1     global route           n/a         n/a           n/a       131         n/a       n/a    232.8 x 745.2
+top-b2     global route           n/a         n/a           n/a       67          n/a       n/a    232.8 x 745.2
+top-b3     global route           n/a         n/a           n/a       25          n/a       n/a    232.8 x 745.2
+top-b4     global route           n/a         n/a           n/a       2           n/a       n/a    232.8 x 745.2
+top-b5     final                  +21.8       0             +12.9     0           0         32402  232.8 x 745.2
+top-b6     clock tree             n/a         n/a           -17.3     n/a         n/a       n/a    232.8 x 745.2
+top-b7     final                  n/a         n/a           n/a       0           n/a       33713  232.8 x 745.2
+top-b8     final                  +9.0        0             +11.0     0           0         32415  232.8 x 745.2
+top-b9     global route           n/a         n/a           n/a       over        n/a       n/a    232.8 x 745.2
+top-b10    global route           n/a         n/a           n/a       2           n/a       n/a    232.8 x 745.2
+top-b11    global route           n/a         n/a           n/a       n/a         n/a       n/a    232.8 x 745.2
+top-b12    final                  +33.3       0             +10.4     0           0         32883  232.8 x 745.2
+top-b13    final                  +8.5        0             +13.3     0           0         34541  232.8 x 745.2
+top-b14    global route           n/a         n/a           n/a       2           n/a       n/a    232.8 x 745.2
+top-b15    global route           n/a         n/a           n/a       4           n/a       n/a    232.8 x 745.2
+top-b16    global route           n/a         n/a           n/a       1           n/a       n/a    232.8 x 745.2
+top-b17    global route           n/a         n/a           n/a       1           n/a       n/a    232.8 x 745.2
+top-b18    final                  +5.8        0             +11.7     0           0         33057  232.8 x 745.2
+top-b19    global route           n/a         n/a           n/a       3           n/a       n/a    232.8 x 745.2
+top-b20    final                  n/a         n/a           n/a       0           0         33116  232.8 x 745.2
+top-b21    final                  +33.3       0             +10.4     0           0         32883  232.8 x 745.2
+top-b22    global route           -140.9      -15553.9      n/a       3           n/a       30421  232.8 x 745.2
+top-b23    global route           -43.9       -106.1        n/a       4           n/a       30369  232.8 x 745.2
+top-b24    global route           -65.2       -1044.1       n/a       4           n/a       30407  232.8 x 745.2
+top-b25    sign-off, part         +43.3       0             +10.4     0           0         32883  232.8 x 745.2
+top-b26    sign-off, part         +18.8       0             +10.4     0           0         32883  232.8 x 745.2
+top-b27    sign-off, part         +16.9       0             +10.4     0           0         32883  232.8 x 745.2
+top-b28    sign-off, part         +17.9       0             +10.4     0           0         32883  232.8 x 745.2
+top-r21    global route           n/a         n/a           n/a       1           n/a       n/a    232.8 x 745.2
+top-r22    final                  +15.7       0             +10.4     0           0         32883  232.8 x 745.2
+top-r23    final                  +15.7       0             +10.4     0           0         32883  232.8 x 745.2
+top-r23    sign-off               +1.7        0             +10.4     0           0         32883  232.8 x 745.2
+top-r24    final                  +14.9       0             +10.4     0           0         32883  232.8 x 745.2
+top-r24    sign-off, part         n/a         n/a           n/a       0           n/a       32883  232.8 x 745.2
+top-r25    final                  +14.9       0             +10.4     0           0         32883  232.8 x 745.2
+top-r25    sign-off               +17.9       0             +10.4     0           0         32883  232.8 x 745.2
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * top-p1 to top-p3 ran on a stand-in abstract of the partition (its real pin
@@ -185,3 +255,66 @@ top-r20    sign-off               +20.2       0             +12.6     0         
   deb1f52 from a clean checkout, with the record check comparing. The whole
   sign-off runs of top-r20 and bank-r7 and the release runs top-r19 and
   bank-r6 are in signoff_ocm.txt and signoff_ocm_bank.txt.
+* top-m1 is the flow of release 1.0.1 (commit deb1f52) built again beside
+  the 1.1 runs, to measure both releases on one machine with the same
+  scripts. Its cell classes, cell area and flow slack are those of top-r20.
+* top-a1 to top-a13 ran to the repair after placement, and top-b1 to top-b28
+  on to global route or further, on the way to release 1.1
+  ("Top area recovery"). Their cell count is the one at the stage reached,
+  at placement for the runs that stopped at global route. top-a1 to top-a8
+  kept the timing-driven placement of 1.0.1: spine nets on set layers with
+  the platform's estimate (top-a1) and with estimates from the extraction
+  rules (top-a2), the repair's slack spending (top-a4), a lower price of
+  period (top-a5), no kept port buffers (top-a6, no change), an aim at the
+  sign-off's figures (top-a7, the spine 395 ps short) and a TNS share of 0
+  (top-a8, no change). top-a3 placed without timing mode, top-a9 to top-a11
+  added planned spine repeaters (150, 200 and 110 um), and top-a12 and top-a13
+  fenced the band's registers.
+* top-b1 to top-b4 gave the spine nets layer ranges and overflowed. top-b5
+  routed the planned repeaters at density 0.60. top-b6 kept the client input
+  wires from the repairs and missed hold at FF by 17.3 ps after the clock
+  tree, and top-b7 freed them there. top-b8 and top-b9 tried other repair
+  margins, top-b10 a step of 200 um, and top-b11 the flow's own power
+  recovery, which stopped with an error on the design's several corners.
+  top-b12 and top-b13 placed at density 0.50 and 0.40, top-b14 placed with
+  timing mode and added the repeaters after it, top-b15 to top-b17 tried a
+  step of 200 um and a sizing-only repair before the buffering at density
+  0.50, top-b18 set far M5 to M7 again, top-b19 and top-b20 kept the
+  repeater columns 4 um from the partitions' edges, and top-b21 the routed
+  repair's recovery options, which changed nothing. top-b22 to top-b24 ran
+  on the release flow as committed: a sizing-only repair with a 15 ps aim
+  before the buffering, density 0.60 and a step of 200 um. Every overflow
+  of 1 to 4 tracks among them lies on a partition's edge or corner.
+* top-b25 to top-b28 were checked by parts of the sign-off (``--only``) and
+  by flat timing. top-b25 set a downsizing margin of 30 ps, which left the
+  stage nothing to do. Its slack check passed, and its electrical check
+  failed on 324.2 ps of slew at ``spine4986/A``. top-b26 kept the far pair's
+  input paths from the downsizing (slack check only). top-b27 kept 10% of
+  the slew limit in hand during the downsizing and failed on the same pin.
+  top-b28 set the driver ``spine4987`` to a BUFx4f on the routed design and
+  passed the slack and electrical checks and flat timing.
+* top-r21 is the first build of the release flow, with the extraction rules
+  read after the port buffers. It left one track over at a gcell on the
+  east partitions' pin edge.
+* top-r22 is the build of commit 946cbe4, whose sign-off passed the slack and
+  electrical checks (``--only slack,electrical,clocks``) before its machine
+  was shut down with the clocks check still running. A first
+  ``make signoff RECORD=1`` of the same commit was cut off by the same
+  shutdown and left nothing.
+* top-r23 is ``make signoff RECORD=1`` of commit 946cbe4 with the
+  downsizing open to the whole top, beside bank-r8. The sign-off gave SIGNOFF
+  PASS at +1.7 ps of setup, and flat timing failed by 0.4 ps on
+  ``scan_in[21]`` into ``u_bank3``, so ``make signoff`` failed and its
+  figures were not kept ("Top area recovery"). bank-r9 is
+  ``signoff run --release`` on its partition, the same layout as bank-r7 byte
+  for byte, which gave SIGNOFF PASS with the record check comparing.
+* top-r24 is ``make signoff RECORD=1`` of commit b7d768f, whose downsizing
+  keeps the cells of the paths into the far pair, beside bank-r10. Its
+  sign-off failed the electrical check on ``spine4986/A`` (324.2 ps of slew,
+  at most 320 ps) and was stopped after it. The partition's sign-off,
+  bank-r10, gave SIGNOFF PASS.
+* top-r25 is ``make signoff RECORD=1`` of commit 6f5d71d, with the slew ECO
+  on ``spine4987``, beside bank-r11. Both gave SIGNOFF PASS, every own check
+  passed, and their figures are the record of release 1.1 in signoff.csv
+  since commit afa4be1. The whole sign-off runs of top-r25 and bank-r11 and
+  the release run bank-r9 head signoff_ocm.txt and signoff_ocm_bank.txt.

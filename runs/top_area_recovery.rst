@@ -272,3 +272,389 @@ Not checked
   delay slopes at one input slew. No chain was timed with other spacings.
 * The group of a tree whose ends are all unnamed logic rests on the search of
   six cells around them.
+
+Changes for release 1.1
+-----------------------
+
+The census points at three causes. The timing mode of the global placement
+buffered every spine wire at the optimum of an average layer, and the repair
+after placement added its own buffers on top, 70 to 90 um apart with x1 to x3
+cells. The client port wires run 110 to 330 um up the spine to their
+registers, and their minimum input delay of 0 ps makes the hold repair pad
+them. And the repairs swapped many port buffers for cells of their own, so
+that the class count of port buffers hid what the ports really need.
+
+Every idea below was judged at placement or global route first, with the
+class counts and the worst paths beside it. The runs are listed in the run
+table ("Runs") as top-a1 to top-a13 (placement only), top-b1 to top-b28
+(taken on to global route or further) and top-r21 to top-r25 (builds of the
+release flow). top-m1 is the flow of release 1.0.1 (commit deb1f52) built
+again on the same machine as top-r25. It gives the same cell classes, cell
+area and flow slack as top-r20, so the figures of both releases below come
+from one machine and one script.
+
+Spine wires
+~~~~~~~~~~~
+
+We first gave the spine nets layers by query: every net between the band and
+a partition pin, followed through its repeaters, took M6 and M7 to the far
+pair and M4 and M5 to the near pair. The repair after placement did not
+change (top-a1, 33,106 cells), because its estimate priced every wire at the
+platform's average layer whatever the net's layers were. Pricing the wires
+by the extraction rules, which follow a net's layers, gave 33,014 (top-a2).
+At global route the layers overflowed: 131 edges with far M6 to M7 and near
+M4 to M5 (top-b1), 67 at the near pair's pins with far M4 to M7 (top-b2), 25
+with M4 to M7 for both (top-b3) and 2 with the repeaters spread over the
+spine and far M5 to M7 (top-b4). Where a layer choice did route, it cost
+timing: top-b18, the release flow with far M5 to M7, reached 33,057 cells,
+4,804 um2 and +5.8 ps at SS against 32,883, 4,743 um2 and +33.3 ps without
+it (top-b12). The layer ranges were dropped. What stays of this attempt is
+the estimate: every step from the floorplan on prices wires by the
+extraction rules, as extraction will.
+
+The placement without its timing mode left the spine wires bare: 29,443
+cells and no setup repair, but the slew repair then put 7,112 buffers on
+them, one every 95 um (top-a3). The spine repeaters are therefore planned.
+After the global placement every wire between a partition pin and its far
+end gets BUFx4 repeaters at even steps of at most 150 um, in columns spread
+over its half of the spine and ordered by pin height, and the wires from the
+pin to the last repeater are kept from the repairs. The step follows the
+census's estimate. Taken as two inverter stages, with about twice their
+R C + t, a BUFx4 is best spaced about 1.4 times as far as an inverter, 100 um
+on M5 and 130 um on M7. Of the three steps tried, 150 um gave the fewest
+cells at placement:
+
+==========  ==============  =========================  ===================
+run         step, cell      placed cells at placement  note
+==========  ==============  =========================  ===================
+top-a9      150 um, BUFx4   30,263                     kept
+top-a10     200 um, BUFx6   30,500
+top-a11     110 um, BUFx3   31,364
+==========  ==============  =========================  ===================
+
+Fences that kept the port, crossbar and response registers in the band did
+not pay. With the port, X-stage and ordering registers fenced the placement
+held 33,789 cells (top-a12), and with the port and ordering registers 30,997
+(top-a13), because the wires then run from the band to the partitions
+instead.
+
+The repair's own settings were tried on the timing-driven placement and
+moved little: spending slack on area 33,430 cells (top-a4), a lower price of
+period against area 33,288 (top-a5), no kept port buffers and a TNS share of
+0 no change (top-a6, top-a8), and an aim at the sign-off's figures left the
+spine 395 ps short at placement (top-a7). On the release flow a sizing-only
+repair with a 15 ps aim ran before the repair after placement (top-b22). It
+took WNS from -339 to -71 ps, and the repair's buffering steps then still
+added 3,667 buffers and removed 1,554, for 30,421 cells at placement against
+30,263 without it. Those buffers sit mostly on the client port wires, the
+group "band logic above the band".
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The spine's lower half holds the client ports, the crossbar and the
+response logic beside the near pair's pins. With the planned repeaters:
+
+========  ===========  ======  ===========  ===============  ============
+run       density      cells   area (um2)   setup SS (ps)    hold FF (ps)
+========  ===========  ======  ===========  ===============  ============
+top-b5    0.60         32,402  4,738        +21.8            +12.9
+top-b12   0.50         32,883  4,743        +33.3            +10.4
+top-b13   0.40         34,541  4,861        +8.5             +13.3
+========  ===========  ======  ===========  ===============  ============
+
+These are the flow's final figures before the downsizing. 0.50 is kept for
+its setup margin, which the downsizing below turns into area. On the
+release flow as it now stands, 0.60 overflowed at global route (top-b23).
+
+Sizing on the routed design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the routed repair, a scripted stage makes the cells on paths with more
+than 15 ps of setup slack at SS smaller or of a higher threshold (LVT to RVT,
+SLVT stays barred at the top) on the extracted routed design, at the flow's
+fixed four threads, and routes the touched nets again.
+
+Open to the whole top (top-r23), the stage took the cell area from 4,743 to
+4,667 um2, and the flow read +15.7 ps of setup at SS. The sign-off read
++1.7 ps, and flat timing missed by 0.4 ps on ``scan_in[21]`` into
+``u_bank3`` (the scan inputs are timed in ``func`` against their 100 ps
+budget). The far pair's input pins time 14 to 18 ps lower on the sign-off's
+extraction, which adds via resistance, than on the router's: +17.2 ps
+against -0.4 ps into ``u_bank3`` and +20.1 against +5.9 ps into
+``u_bank2``. A margin of 30 ps for the whole top left the stage with nothing
+to do (top-b25: 4,743 um2, +43.3 ps at the sign-off). The stage therefore
+keeps the 3,028 cells of the paths into ``u_bank2`` and ``u_bank3`` as they
+are (top-b26, the same layout as top-r24). In top-r24 it resized 4,927
+cells, 3,231 of them smaller and 1,343 to RVT, took the cell area from 4,743
+to 4,672 um2, and moved the flow's worst setup from +34.2 to +15.2 ps.
+
+The sign-off of top-r24 then failed its electrical check on one pin, with
+324.2 ps of slew at ``spine4986/A`` against the library's 320 ps. The net
+runs 132 um, mostly on M3, from ``spine4987``, which the repairs had made
+a BUFx3. Both extractions give it the same 4.2 kohm and
+29 fF, but the sign-off keeps it in 3 resistors where the router keeps 85,
+and reads 324 ps where the router's timer reads 212 ps. The layout without
+downsizing (top-b25) and a downsizing that kept 10% of the slew limit in
+hand (top-b27) failed on the same pin, so the miss comes before the
+downsizing, and the flow cannot see it. The release sets ``spine4987`` to a
+BUFx4f, the size it had in top-r23, as a scripted ECO on the routed design
+(flow/ocm/eco_sizes.tcl), applied in the same incremental route as the
+downsizing (top-b28). That trial passed the sign-off's slack and electrical
+checks with +17.9 ps of setup, and flat timing with at least +16.9 ps.
+top-r25 is its recorded build, the same layout byte for byte.
+
+The flow's own power recovery step stopped on the design's several analysis
+corners (top-b11), and the routed repair's recovery options changed nothing
+(top-b21).
+
+Input hold padding
+~~~~~~~~~~~~~~~~~~
+
+Keeping the client input wires as built, with a BUFx4 port buffer and the
+wire kept from the repairs, left hold at FF at -17.3 ps on about 100 paths
+from the inputs to the skid registers, which no repair could pad (top-b6).
+The minimum input delay of 0 ps counts from the mean clock arrival, and with
+5% derates on a clock latency of 360 to 400 ps and no reconvergence credit
+across the port, these paths need about 54 ps of data delay. Freed again at
+the clock tree, the wires took 3,486 hold buffers and 33,713 cells (top-b7).
+Other margins of the repairs gave 32,415 cells, 4,676 um2 and +9.0 ps of
+setup with 5 ps (top-b8), and overflowed with 10 and 8 ps (top-b9).
+
+The clock structure of the request registers stays. Their clock arrives
+within 9 ps of the mean in both releases, and their input paths have only
+16.5 ps of setup at SS in the worst case, so an earlier clock at these
+registers would trade the hold padding for setup misses on the same paths.
+The budgets' maximum input delay leaves these paths far less than 500 ps:
+604 of the 3,296 register pins that the inputs reach have under 50 ps.
+
+In release 1.1 the hold buffers fell from 3,469 to 1,475, and those on the
+request paths from 1,895 to 426, with the clock and the budgets unchanged.
+The release flow places without timing mode, so its request registers stand
+as far from their pins as before (111 to 327 um, median 218), and its wires
+carry other repeaters. We did not separate the share of each cause. On the
+request registers (flow SPEF, propagated clocks, from the clock-arrival
+measurement at each corner):
+
+=====================================  ========  ========
+request registers (2,464)              top-m1    top-r25
+=====================================  ========  ========
+mean clock arrival at FF (ps)          337.9     323.5
+arrival less the mean at FF (ps)       -8.5 to   -8.6 to
+                                       +6.4      +5.8
+worst setup at SS, input paths (ps)    +21.2     +16.5
+worst hold at FF, input paths (ps)     +24.9     +16.9
+registers behind a hold buffer         1,572     552
+hold buffers on request-input paths    1,895     426
+=====================================  ========  ========
+
+The sign-off's clocks check, which holds the registers on port paths within
+its window of the mean, passed on the release layout (top-r25), with a skew
+of 25.3 ps (1.0.1: 21.4 ps) and 15.6 ps between the port registers and the
+mean at FF (11.3 ps), within its limit of 46.9 ps.
+
+Port buffers
+~~~~~~~~~~~~
+
+The sign-off's electrical check asks for a buffer or pad at each port that
+switches. The top has 2,410 signal ports. 16 inputs of the control port's address
+and data are unused and the two clocks feed their trees. Each of the other
+2,392 meets exactly one cell, a buffer, in both releases, but for two
+constant outputs that met a tie cell in 1.0.1. They are all needed. What
+changed is which step made them:
+
+=================================  ========  ========
+cell on the port's net             top-m1    top-r25
+=================================  ========  ========
+port buffer (buffering step)       1,915     2,373
+slew and wire repair buffer        405       16
+setup repair buffer                34        0
+other buffer                       36        3
+tie                                2         0
+=================================  ========  ========
+
+In 1.0.1, 475 ports met a buffer that a repair had named, so the count of
+1,946 port buffers (which also holds 31 buffers of that name behind the
+ports) was short of the ports' need. In 1.1 the planned repeaters take the
+long wires, the repairs touch the ports' buffers less, and the class count
+of 2,378 is the ports' own. No port buffer can go
+without failing the sign-off.
+
+Classes, area and power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ======  =======  ===========  ============
+class                          cells,  cells,   area (um2),  area (um2),
+                               top-m1  top-r25  top-m1       top-r25
+=============================  ======  =======  ===========  ============
+logic                          13,547  13,874   1,378.8      1,366.6
+flops and clock gates          6,019   6,019    2,214.1      2,204.7
+setup repair buffers           10,929  3,983    896.1        280.2
+spine repeaters                0       2,983    0            258.4
+port buffers                   1,946   2,378    145.5        180.8
+slew and wire repair buffers   1,128   1,693    97.5         147.4
+hold buffers                   3,469   1,475    280.0        118.3
+clock tree                     294     468      74.6         115.1
+ties                           10      10       0.4          0.4
+placed cells                   37,342  32,883   5,087.0      4,672.1
+=============================  ======  =======  ===========  ============
+
+The repeaters (spine, setup and slew repair) fell from 12,057 to 8,659. In
+1.1 the far pair's chains carry 2.9 repeaters on requests and 4.1 on
+responses (4.2 and 6.3 in 1.0.1), spaced 82 and 114 um at the median. The
+clock tree has 174 more buffers. The registers stand wider apart in 1.1, and
+464 of the port and response registers are in the south band, where 1.0.1
+had none.
+
+Power by class, from the sign-off's power per instance of each layout
+(typical corner, simulated activity), split by scripts/power_classes.py as
+for 1.0.1 above:
+
+=====================  ===============  ===============  ========
+class                  top-r20 (mW)     top-r25 (mW)     change
+=====================  ===============  ===============  ========
+repeaters              9.866            8.065            -1.801
+flops and clock gates  8.412            8.406            -0.006
+clock tree             2.981            3.829            +0.848
+logic                  2.191            2.446            +0.255
+port buffers           1.274            1.794            +0.520
+hold buffers           0.514            0.183            -0.331
+ties                   0.000            0.000            0
+top own                25.238           24.723           -0.515
+=====================  ===============  ===============  ========
+
+The top's own power, the sign-off's power less the four partitions' 361.277
+mW, is 2.0% lower. The repeaters and hold buffers give up 2.13 mW, and the
+larger clock tree takes 0.85 mW of it back. The port buffers' share grew
+with the cells that are now counted as theirs (see "Port buffers"). The
+1.0.1 figures are the sign-off's of top-r20, whose flow top-m1 repeats with
+the same cell classes, cell area and slack. The partitions' figure is the
+same in both.
+
+Timing of the release layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =============  =============  =================
+stage (flow's timer)   setup SS (ps)  hold FF (ps)   overflow or DRC
+=====================  =============  =============  =================
+clock tree             +21.8          +10.6          n/a
+global route           -15.9          +11.1          0
+                       (2 ends)
+final                  +14.9          +10.4          0 violations
+=====================  =============  =============  =================
+
+The two ends that miss at global route are closed on the routed design,
+and the downsizing takes the setup slack from +34.2 to +15.1 ps on the
+router's extraction. The sign-off's figures are in the run table and the
+README.
+
+Pictures
+~~~~~~~~
+
+The repeaters of release 1.1 by net group, drawn as for 1.0.1 above. The
+planned repeaters stand in slanted columns, one column a wire, ordered by
+pin height:
+
+.. image:: ../doc/images/top_repeaters_11.png
+   :alt: Top outline with the repeaters of release 1.1 by net group
+
+Guide usage at global route of top-m1 (1.0.1) and top-r25 (1.1), from
+scripts/congestion_map.py: for each gcell and layer the nets whose guides run
+through it along the layer's direction, over the layer's tracks. Guides are
+wider than their wires, so this is an upper bound of the router's own usage;
+the router's mean usage per layer (M3 32.7%, M5 32.5% in top-r25) matches the
+map's within five points. Neither route left an overflow.
+
+.. image:: ../doc/images/top_congestion_101.png
+   :alt: Guide usage of release 1.0.1 at global route
+
+.. image:: ../doc/images/top_congestion_11.png
+   :alt: Guide usage of release 1.1 at global route
+
+The load sits in the spine's lower half in both, where the client port
+wires, the crossbar and the response logic meet the near pair's pins. The
+release flow packs that area more: 1,114 gcells over 100% on M3 and 778 on
+M5, against 418 and 193.
+
+About half of the variants of the release flow failed at global route with
+1 to 4 tracks over, always at gcells on a partition's edge or corner, most
+where the partition's obstructions leave no capacity on the layer (top-b10,
+top-b14 to top-b17, top-b19, top-b22 to top-b24). The markers of top-b24 (step 200 um):
+
+.. image:: ../doc/images/top_congestion_b24.png
+   :alt: Guide usage of top-b24 with its overflow markers on u_bank3's west edge
+
+Targets
+~~~~~~~
+
+=========================  ============  ===================  ======================
+target                     limit         1.1 (top-r25)        result
+=========================  ============  ===================  ======================
+placed cells               at most       32,883               missed (best 32,402,
+                           30,000                             top-b5)
+cell area                  at most       4,672 um2 (-8.2%)    missed
+                           4,324 um2
+top's own power            below 1.0.1   24.723 mW (1.0.1:    met (-2.0%)
+                           (25.238 mW)   25.238 mW)
+=========================  ============  ===================  ======================
+
+Three different attempts missed the cell target: layers for the spine nets
+with estimates told the same layers (top-a1, top-a2, top-b1 to top-b4,
+top-b18), planned
+spine repeaters with a placement without timing mode (top-a3, top-a9 to
+top-a11, the release flow), and fences for the band logic (top-a12,
+top-a13), with a sizing-only repair before the buffering as a fourth
+(top-b22). The best routed count is 32,402 (top-b5), and the release keeps
+32,883 for its timing margin. What limits it is the wire that must be
+repeated. The logic, flops, port buffers, clock tree and ties alone take
+22,749 cells, which leaves 7,251 under the target for every repeater and
+hold buffer, and the release uses 10,134: 2,983 planned repeaters on 1,526
+spine wires, 5,676 repair buffers, most of them on the 2,250 client port
+wires of 110 to 330 um, and 1,475 hold buffers. The repair after placement
+buffers those port wires for WNS of about -70 ps that sizing leaves.
+
+The cell area target missed in the same three attempts and with the routed
+downsizing as a fourth. The best figure is 4,667 um2 (top-r23), which failed
+flat timing, and the release keeps 4,672 um2. It is limited by what no flow
+setting moves. The flops and clock gates take 2,205 um2, half of the top,
+and with the logic, clock tree, ties and port buffers 3,868 um2. That leaves
+456 um2 under the target for the repeaters and hold buffers, which take
+804 um2 in the release (1,274 in 1.0.1).
+
+Not checked
+~~~~~~~~~~~
+
+* The guide-usage maps are an upper bound from the guides, not the router's
+  own edge usage, which stays in the router's database, and the picture tool
+  cannot read that database.
+* The reason for the fall of the hold buffers on the request paths was not
+  isolated.
+* The experiment builds were scratch folders. Their class counts and slack
+  are those their logs printed; pictures were drawn for top-m1, top-r25 and
+  top-b24 only.
+* The overflow at the partitions' edges was not cured. Its cause lies in
+  how the router reaches pins on a gcell whose tracks the partition's
+  obstructions take, and it decides by the placement whether a variant
+  routes.
+
+Commands
+~~~~~~~~
+
+As for 1.0.1 above, with ``B`` the build of each run, and in addition:
+
+.. code-block:: sh
+
+   # request registers at SS (setup) beside the FF table (hold)
+   make -f tools/flow.mk LEVEL=ocm hold-arrival HOLD_CORNER=slow
+
+   # guide usage at global route, with the router's overflow markers if any
+   python3 scripts/congestion_map.py $B/ocm/pnr/results/asap7/ocm/base/route.guide \
+     --def $B/ocm/final/ocm.def --lef $P/lef/asap7_tech_1x_201209.lef \
+     --lef $B/ocm_bank/views/ocm_bank.lef --title "ocm top-r25, global route" \
+     --height 1400 --output doc/images/top_congestion_11.png
+
+   # cell area by class, and the cell on each port's net
+   python3 scripts/cell_classes.py ocm=$B/ocm/final/ocm.def \
+     --lef $P/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $P/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+     --lef $P/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $B/ocm_bank/views/ocm_bank.lef
+   python3 scripts/port_cells.py $B/ocm/final/ocm.def
