@@ -9,21 +9,24 @@ side of a north-south spine, with the client ports and the crossbar in a band
 at the south end. The design itself is described in the documents
 "Platinum-OCM specification" and "Platinum-OCM interface".
 
-The figures come from the layouts of release 1.0.1, built by the flow of
-commit 875d3bb with their records in commit deb1f52, in the partition's
-sign-off run bank-r6, the top's flow run top-r16 and the top's sign-off run
-top-r18. Every figure names its run, as the run table of the run records
-("Runs") names it, and appears once, in a table. Release 1.0.1 changed only
-the repair on the top's routed design, so the partition's layout is byte for
-byte that of release 1.0, and figures taken from the partition's layout or
-flow still name bank-r5. The few figures that could not be read again for
-1.0.1 keep their 1.0 run (top-r14 or bank-r5). Both levels are signed off
-(see "Sign-off results"): the partition in bank-r6, a release run, and the top
-in top-r18.
-The release build, one ``make signoff`` from a clean checkout of commit
-deb1f52 (runs bank-r7 and top-r20), made the same final DEFs and netlists
-byte for byte and gave the same sign-off figures, with its record checks
-comparing.
+The figures come from the layouts of release 1.1, built by the flow of commit
+6f5d71d in the recorded build (``make signoff RECORD=1``), whose runs are
+bank-r11 for the partition and top-r25 for the top, each with its flow and its
+sign-off. Every figure names its run, as the run table of the run records
+("Runs") names it, and appears once, in a table. Release 1.1 changes only the
+top's layout. The top is placed without the placer's timing mode, the
+repeaters on the spine wires are planned after placement, the placement
+density is 0.50, and the routed design is downsized where it has slack to
+spare, apart from the paths into the far pair. One spine buffer
+(``spine4987``) is set to a BUFx4f on the routed design, because the
+sign-off's slew limit at the next repeater needs that size (run record "Top
+area recovery"). The partition is byte for byte that of release 1.0.1, in its
+final DEF, netlist, SPEF, abstract and timing views, and every figure read
+again from bank-r11 came out as in 1.0.1, apart from the control mutants. Both
+levels are signed off (see "Sign-off results"). The release build, one
+``make signoff`` from a clean checkout of commit afa4be1, is bank-r12 and
+top-r26, and ``signoff run --release`` on the layouts of the recorded build is
+bank-r9 and top-r27.
 
 Two kinds of figure are estimates and are marked in the tables:
 
@@ -45,15 +48,15 @@ The block's figures:
 =====================  =========================================================  =======
 item                   value                                                      run
 =====================  =========================================================  =======
-outline                232.8 um x 745.2 um (173,482.56 um2), coordinates in R0    top-r16
-partitions             ``u_bank0`` (0, 48.576) R0, ``u_bank1`` (146.394, 48.576)  top-r16
+outline                232.8 um x 745.2 um (173,482.56 um2), coordinates in R0    top-r25
+partitions             ``u_bank0`` (0, 48.576) R0, ``u_bank1`` (146.394, 48.576)  top-r25
                        MY, ``u_bank2`` (0, 399.552) R0, ``u_bank3`` (146.394,
                        399.552) MY, each 86.4 um x 345.6 um
-south band             y = 0 to 48.6 um, client ports, crossbar, responses        top-r16
-signal pins            2,410, all on the south edge                               top-r16
-pin step               0.0958 um, layers turning M3, M5, M7, so each layer has a  top-r16
+south band             y = 0 to 48.6 um, client ports, crossbar, responses        top-r25
+signal pins            2,410, all on the south edge                               top-r25
+pin step               0.0958 um, layers turning M3, M5, M7, so each layer has a  top-r25
                        pin every 0.287 um, from 1 um inside each corner
-pin drive and load     inputs driven by ``BUFx2_ASAP7_75t_R``, outputs loaded     top-r18
+pin drive and load     inputs driven by ``BUFx2_ASAP7_75t_R``, outputs loaded     top-r25
                        with 10 fF
 =====================  =========================================================  =======
 
@@ -112,10 +115,10 @@ Straps of the top, in um from the block's south-west corner in R0:
 =====  ===========  =====  ===========================  ===============================  =======
 layer  direction    width  pitch of one net             first strap, centre line         run
 =====  ===========  =====  ===========================  ===============================  =======
-M6     east-west    0.288  5.4                          on the partitions' M6 straps     top-r16
-M7     north-south  0.288  10.8, VDD and VSS 5.4 apart  VDD x = 2.556                    top-r16
-M8     east-west    1.6    10.8                         VDD y = 5.473, VSS y = 10.489    top-r16
-M9     north-south  1.6    5.4, VDD and VSS 2.7 apart   VDD x = 1.6, VSS x = 4.3         top-r16
+M6     east-west    0.288  5.4                          on the partitions' M6 straps     top-r25
+M7     north-south  0.288  10.8, VDD and VSS 5.4 apart  VDD x = 2.556                    top-r25
+M8     east-west    1.6    10.8                         VDD y = 5.473, VSS y = 10.489    top-r25
+M9     north-south  1.6    5.4, VDD and VSS 2.7 apart   VDD x = 1.6, VSS x = 4.3         top-r25
 =====  ===========  =====  ===========================  ===============================  =======
 
 The M8 straps lie over the partitions' M6 supply straps, and the M7 straps join
@@ -133,8 +136,8 @@ on a 50 um pitch for each rail, VSS staggered against VDD:
 =====  ===============================  =======================  =====  ==============  =======
 net    bump centre x (um)               bump centre y (um)       bumps  M9 feed points  run
 =====  ===============================  =======================  =====  ==============  =======
-VDD    16.4, 66.4, 116.4, 166.4, 216.4  22.6 + 50k, k = 0 to 14  75     210             top-r18
-VSS    41.4, 91.4, 141.4, 191.4         47.6 + 50k, k = 0 to 13  56     140             top-r18
+VDD    16.4, 66.4, 116.4, 166.4, 216.4  22.6 + 50k, k = 0 to 14  75     210             top-r25
+VSS    41.4, 91.4, 141.4, 191.4         47.6 + 50k, k = 0 to 13  56     140             top-r25
 =====  ===============================  =======================  =====  ==============  =======
 
 The chip's bump map must put bumps at these positions relative to each copy,
@@ -153,15 +156,15 @@ workload below. The package and the chip's network above the bumps are not
 part of it, and the SS timing at 0.63 V does not include any drop, so the
 chip's supply budget must cover both.
 
-==========  ====  =====  ================  ============================  ================  ===========
-level       net   limit  measured          worst at (um)                 run               basis
-==========  ====  =====  ================  ============================  ================  ===========
-partition   VDD   0.5%   0.365%, 2.55 mV   77.004, 170.37                bank-r6           est. (SRAM)
-partition   VSS   0.5%   0.280%, 1.96 mV   77.004, 170.1                 bank-r6           est. (SRAM)
-top         VDD   1.5%   1.356%, 9.49 mV   189.594, 219.573              top-r18           est. (SRAM)
-top         VSS   1.5%   1.418%, 9.92 mV   189.594, 219.189              top-r18           est. (SRAM)
-both        any   2%     1.783%, 12.48 mV  partition VDD plus top VSS    bank-r6, top-r18  est. (SRAM)
-==========  ====  =====  ================  ============================  ================  ===========
+==========  ====  =====  ================  ============================  =================  ===========
+level       net   limit  measured          worst at (um)                 run                basis
+==========  ====  =====  ================  ============================  =================  ===========
+partition   VDD   0.5%   0.365%, 2.55 mV   77.004, 170.37                bank-r11           est. (SRAM)
+partition   VSS   0.5%   0.280%, 1.96 mV   77.004, 170.1                 bank-r11           est. (SRAM)
+top         VDD   1.5%   1.357%, 9.50 mV   189.594, 219.573              top-r25            est. (SRAM)
+top         VSS   1.5%   1.418%, 9.92 mV   189.594, 219.189              top-r25            est. (SRAM)
+both        any   2%     1.783%, 12.48 mV  partition VDD plus top VSS    bank-r11, top-r25  est. (SRAM)
+==========  ====  =====  ================  ============================  =================  ===========
 
 The partition's coordinates are its own, in R0, and its worst points of both
 rails lie at the clock buffer of one SRAM (``u_group3``), near its spine edge.
@@ -194,32 +197,32 @@ crossings", section "Conclusion"). The short tree fails setup from ``clk`` to
 the balanced tree is kept. The chain balances the two trees for one
 extraction only, so the crossing must be timed on the sign-off's extraction.
 
-=========================================  ========  ======  =======  ==========================
-figure                                     value     corner  run      basis
-=========================================  ========  ======  =======  ==========================
-``clk``, pin to the partition clock pins   351.4 ps  SS      top-r16  flow, tree, est. (model)
-partition, clock pin to registers (mean)   229.7 ps  SS      bank-r6  sign-off
-partition, clock pin to registers (mean)   164.9 ps  TT      bank-r6  sign-off
-partition, clock pin to registers (mean)   128.5 ps  FF      bank-r6  sign-off
-partition, clock skew                      30.0 ps   worst   bank-r6  sign-off
-``clk``, pin to the latest top register    625.9 ps  SS      top-r16  flow, routed, est. (model)
-``clk`` at the crossing registers (mean)   632.5 ps  SS      top-r16  flow, tree
-``aclk`` at the crossing registers (mean)  632.9 ps  SS      top-r16  flow, tree
-``aclk`` tree before the balance chain     162.9 to  SS      top-r16  flow, tree
-                                           163.8 ps
-``aclk`` balance chain                     26        SS      top-r16  flow, tree
+=========================================  ========  ======  ========  ==========================
+figure                                     value     corner  run       basis
+=========================================  ========  ======  ========  ==========================
+``clk``, pin to the partition clock pins   312.2 ps  SS      top-r25   flow, tree, est. (model)
+partition, clock pin to registers (mean)   229.7 ps  SS      bank-r11  sign-off
+partition, clock pin to registers (mean)   164.9 ps  TT      bank-r11  sign-off
+partition, clock pin to registers (mean)   128.5 ps  FF      bank-r11  sign-off
+partition, clock skew                      30.0 ps   worst   bank-r11  sign-off
+``clk``, pin to the latest top register    596.4 ps  SS      top-r25   flow, routed, est. (model)
+``clk`` at the crossing registers (mean)   585.1 ps  SS      top-r25   flow, tree
+``aclk`` at the crossing registers (mean)  592.7 ps  SS      top-r25   flow, tree
+``aclk`` tree before the balance chain     187.1 to  SS      top-r25   flow, tree
+                                           189.0 ps
+``aclk`` balance chain                     23        SS      top-r25   flow, tree
                                            buffers
-skew of the top's ``clk`` tree             8.8 ps    SS      top-r16  flow, tree
-skew of the top's ``aclk`` tree            0.9 ps    SS      top-r16  flow, tree
-``clk`` at the top's registers (mean)      604.2 ps  SS      top-r18  sign-off, est. (model)
-``clk`` at the top's registers (mean)      452.1 ps  TT      top-r18  sign-off, est. (model)
-``clk`` at the top's registers (mean)      361.9 ps  FF      top-r18  sign-off, est. (model)
-``aclk`` at the top's registers (mean)     588.2 ps  SS      top-r18  sign-off
-``aclk`` at the top's registers (mean)     427.5 ps  TT      top-r18  sign-off
-``aclk`` at the top's registers (mean)     332.8 ps  FF      top-r18  sign-off
-skew at the top's registers                21.4 ps   worst   top-r18  sign-off, est. (model)
-port registers, furthest from the mean     11.3 ps   FF      top-r18  sign-off, est. (model)
-=========================================  ========  ======  =======  ==========================
+skew of the top's ``clk`` tree             6.1 ps    SS      top-r25   flow, tree
+skew of the top's ``aclk`` tree            1.9 ps    SS      top-r25   flow, tree
+``clk`` at the top's registers (mean)      569.0 ps  SS      top-r25   sign-off, est. (model)
+``clk`` at the top's registers (mean)      426.7 ps  TT      top-r25   sign-off, est. (model)
+``clk`` at the top's registers (mean)      341.8 ps  FF      top-r25   sign-off, est. (model)
+``aclk`` at the top's registers (mean)     558.1 ps  SS      top-r25   sign-off
+``aclk`` at the top's registers (mean)     409.7 ps  TT      top-r25   sign-off
+``aclk`` at the top's registers (mean)     321.9 ps  FF      top-r25   sign-off
+skew at the top's registers                25.3 ps   worst   top-r25   sign-off, est. (model)
+port registers, furthest from the mean     15.6 ps   FF      top-r25   sign-off, est. (model)
+=========================================  ========  ======  ========  ==========================
 
 The sign-off's clock figures of each level count that level's own registers
 only, not the partitions' registers or clock pins. Its mean arrivals are the
@@ -278,97 +281,101 @@ registers early, and their paths carry hold buffers for the minimum delay of
      - run
      - basis
    * - top, setup, SS, flow's timer
-     - +6.2 ps
+     - +14.9 ps
      - not named in the flow's report
-     - top-r16
+     - top-r25
      - flow, est. (model)
    * - top, hold, FF, flow's timer
-     - +12.8 ps
+     - +10.4 ps
      - not named in the flow's report
-     - top-r16
+     - top-r25
      - flow, est. (model)
    * - top, setup, func, SS
-     - +20.2 ps
-     - ``c3_req_be[31]`` to ``g_port[3].u_port.head_op[0]``
-     - top-r18
+     - +17.9 ps
+     - ``c3_req_be[31]`` to ``g_port[3].u_port.head_merge``
+     - top-r25
      - sign-off, est. (model)
    * - top, setup, func, TT
-     - +171.5 ps
-     - ``c3_req_be[31]`` to ``g_port[3].u_port.head_op[0]``
-     - top-r18
+     - +157.6 ps
+     - ``c0_req_be[1]`` to ``g_port[0].u_port.head_merge``
+     - top-r25
      - sign-off, est. (model)
    * - top, setup, func, FF
-     - +254.7 ps
-     - ``c3_req_be[31]`` to ``g_port[3].u_port.head_op[0]``
-     - top-r18
+     - +229.8 ps
+     - ``c0_req_be[1]`` to ``g_port[0].u_port.head_merge``
+     - top-r25
      - sign-off, est. (model)
    * - top, hold, func, SS
-     - +33.9 ps
-     - ``u_regs.cfg_wstrb[0]`` to ``u_regs.cfg_write``, a scan shift
-       path on ``aclk``
-     - top-r18
+     - +27.8 ps
+     - ``g_port[1].u_port.skid_wdata[152]`` to ``head_be[17]``, a scan
+       shift path
+     - top-r25
      - sign-off, est. (model)
    * - top, hold, func, TT
-     - +19.9 ps
-     - ``u_regs.cfg_write`` to ``u_regs.cfg_wstrb[2]``, a scan shift
-       path on ``aclk``
-     - top-r18
+     - +18.3 ps
+     - ``g_arbiter[2].u_arbiter.stage_addr[5]`` to ``stage_addr[15]``, a
+       scan shift path
+     - top-r25
      - sign-off, est. (model)
    * - top, hold, func, FF
-     - +12.6 ps
-     - ``g_port[0].u_port.head_wdata[104]`` to ``head_wdata[99]``, a
-       scan shift path
-     - top-r18
+     - +10.4 ps
+     - ``u_regs.cfg_wdata[6]`` to ``u_regs.cfg_wstrb[1]``, a scan shift
+       path on ``aclk``
+     - top-r25
      - sign-off, est. (model)
    * - top, setup, shift, SS
-     - +6,685.0 ps
-     - ``s_axil_araddr[6]`` to ``u_regs.s_axil_rdata[23]``
-     - top-r18
+     - +6,662.6 ps
+     - ``s_axil_araddr[4]`` to ``u_regs.s_axil_rdata[0]``
+     - top-r25
      - sign-off, est. (model)
    * - top, setup, shift, TT
-     - +6,931.9 ps
-     - ``s_axil_araddr[6]`` to ``u_regs.s_axil_rdata[23]``
-     - top-r18
+     - +6,849.9 ps
+     - ``scan_in[23]`` to the ``scan_in[3]`` pin of ``u_bank3``
+     - top-r25
      - sign-off, est. (model)
    * - top, setup, shift, FF
-     - +7,062.2 ps
-     - ``scan_in[19]`` to the ``scan_in[3]`` pin of ``u_bank2``
-     - top-r18
+     - +6,937.5 ps
+     - ``scan_in[23]`` to the ``scan_in[3]`` pin of ``u_bank3``
+     - top-r25
      - sign-off, est. (model)
    * - top, hold, shift, every corner
      - as in func
      - The same paths as in func.
-     - top-r18
+     - top-r25
      - sign-off, est. (model)
    * - partition, setup, func, SS
      - +30.1 ps
      - SRAM read data to ``r_syndrome[30]``
-     - bank-r6
+     - bank-r11
      - sign-off, est. (SRAM)
    * - partition, hold, func, FF
      - +14.1 ps
      - ``u_merge.g_entry[0].wdata[214]`` to ``wdata[221]``, a scan shift
        path
-     - bank-r6
+     - bank-r11
      - sign-off, est. (SRAM)
 
 The flow's timer reads the flow's own extraction and the partition's timing
-model, so its slack is no substitute for the sign-off's. The top's setup
-slack at SS rose from +9.2 ps in release 1.0, whose worst path ran through a
-port buffer that the routed repair had made a delay cell (run record "Barred
-cells in the routed repair", section "Result").
+model, so its slack is no substitute for the sign-off's. At SS in mode
+``func`` the sign-off's worst setup paths lie in the south band. They run from
+the client request inputs and between the client ports into the ports' head
+registers (+17.9 ps and up), and from the read data of ``u_bank2`` to the
+response registers (+23.2 ps). The paths into the far pair keep at least
++42.4 ps (``scan_in[23]`` to the ``scan_in[3]`` pin of ``u_bank3``). Mode
+``func`` does not use the scan inputs, but it times them with the 100 ps
+budget of the port table.
 
 Flat timing reads the routed netlists of both levels with the sign-off's
 extraction of each, so it also times the paths between the top and the four
 copies, which each level's sign-off sees only through budgets or the
 partition's model. Setup is timed at SS and hold at FF, and no endpoint fails
-at either corner. Each copy's paths are grouped as paths into the copy from the
-top, paths inside it and paths out of it to the top, and the table gives the
-worst copy of each group. Flat timing applies the constraints' 5% derate to the
-SRAMs as well, where the partition's sign-off uses 10%. Since release 1.0.1
-the port budgets in flat timing count from the mean clock arrival at the top's
-own registers, as they do in the sign-off, and the copies' registers are left
-out of that mean.
+at either corner. Each copy's paths are grouped as paths into the copy from
+the top, paths inside it and paths out of it to the top, and the table gives
+the worst copy of each group. Flat timing applies the
+constraints' 5% derate to the SRAMs as well, where the partition's sign-off
+uses 10%. The port budgets in flat timing count from the mean clock arrival
+at the top's own registers, as they do in the sign-off, and the copies'
+registers are left out of that mean.
 
 .. list-table::
    :header-rows: 1
@@ -380,55 +387,60 @@ out of that mean.
      - run
      - basis
    * - flat, setup, SS, top
-     - +17.5 ps
-     - ``c3_req_be[31]`` to ``g_port[3].u_port.head_op[0]``
-     - top-r18, bank-r6
+     - +16.9 ps
+     - ``c3_req_be[31]`` to ``g_port[3].u_port.head_merge``
+     - top-r25, bank-r11
      - flat
    * - flat, setup, SS, into a copy
-     - +102.8 ps
-     - ``g_arbiter[3].u_arbiter.bank_req_wdata[121]`` to
-       ``b_wdata[121]`` of ``u_bank3``
-     - top-r18, bank-r6
+     - +39.2 ps
+     - ``scan_in[23]`` to the scan input of ``d_merge_data[157]`` in
+       ``u_bank3``
+     - top-r25, bank-r11
      - flat
    * - flat, setup, SS, inside a copy
      - +33.6 ps
      - ``m_read_group[11]`` to ``r_syndrome[10]``, in every copy
-     - top-r18, bank-r6
+     - top-r25, bank-r11
      - flat, est. (SRAM)
    * - flat, setup, SS, out of a copy
-     - +103.0 ps
-     - ``rsp_rdata[243]`` of ``u_bank3`` to
-       ``u_response.g_client[1].rdata_held[243]``
-     - top-r18, bank-r6
+     - +24.2 ps
+     - ``wb_valid`` of ``u_bank3`` to ``scan_out[20]``
+     - top-r25, bank-r11
      - flat
    * - flat, hold, FF, top
-     - +12.6 ps
-     - ``g_port[0].u_port.head_wdata[104]`` to ``head_wdata[99]``
-     - top-r18, bank-r6
+     - +10.4 ps
+     - ``u_regs.cfg_wdata[6]`` to ``u_regs.cfg_wstrb[1]``
+     - top-r25, bank-r11
      - flat
    * - flat, hold, FF, into a copy
-     - +36.9 ps
-     - ``g_arbiter[0].u_arbiter.bank_req_wdata[63]`` to
-       ``b_wdata[63]`` of ``u_bank0``
-     - top-r18, bank-r6
+     - +39.1 ps
+     - ``g_arbiter[0].u_arbiter.bank_req_wdata[95]`` to
+       ``b_wdata[95]`` of ``u_bank0``
+     - top-r25, bank-r11
      - flat
    * - flat, hold, FF, inside a copy
      - +14.1 ps
      - ``u_merge.g_entry[0].wdata[214]`` to ``wdata[221]``, in every
        copy
-     - top-r18, bank-r6
+     - top-r25, bank-r11
      - flat, est. (SRAM)
    * - flat, hold, FF, out of a copy
-     - +46.0 ps
-     - ``rsp_rdata[43]`` of ``u_bank0`` to
-       ``u_response.g_client[0].rdata_held[43]``
-     - top-r18, bank-r6
+     - +34.7 ps
+     - ``rsp_rdata[50]`` of ``u_bank0`` to
+       ``u_response.g_client[0].rdata_held[50]``
+     - top-r25, bank-r11
      - flat
 
-On the top's worst setup path the flat figure is 2.7 ps below the sign-off's.
-The two timers calculate the delay of the path's last gate differently, on the
-same extraction (run record "Flat timing: port budgets from the top's own
-registers", section "On the release-1.0.1 build").
+On the top's worst setup path, from ``c3_req_be[31]``, the flat figure is
+1.0 ps below the sign-off's. The far pair has the least setup margin between
+the top and the copies. Into ``u_bank3`` the worst path is +39.2 ps, from
+``scan_in[23]``, and into ``u_bank2`` +72.9 ps, from the reset synchronizer.
+Out of ``u_bank2`` and ``u_bank3`` it is +29.0 and +24.2 ps. The near pair
+keeps 100 ps or more into and out of each copy.
+
+An earlier build of this flow (top-r23) downsized the whole top and missed
+flat timing by 0.4 ps on ``scan_in[21]`` into ``u_bank3``, so the release
+keeps the 3,028 cells of the paths into the far pair out of the downsizing.
 
 The chip should not count on more than the port budgets above at the pins.
 
@@ -535,19 +547,19 @@ and its scan ports in the reorder.
 =============  ===========================  ======  ========  =========  ================
 chains         level                        clock   flops     out vs in  run
 =============  ===========================  ======  ========  =========  ================
-0, 1, 2, 4, 5  top                          clk     844 each  true       top-r16
-3, 6           top                          clk     845 each  inverted   top-r16
-7              top                          aclk    93        inverted   top-r16
-8 to 23        chain j of ``u_bankb`` is    clk     706 each  true       bank-r5
+0, 1, 2, 4, 5  top                          clk     844 each  true       top-r25
+3, 6           top                          clk     845 each  inverted   top-r25
+7              top                          aclk    93        inverted   top-r25
+8 to 23        chain j of ``u_bankb`` is    clk     706 each  true       bank-r11
                chain 8+4b+j
-all                                                 17,299               top-r16, bank-r5
+all                                                 17,299               top-r25, bank-r11
 =============  ===========================  ======  ========  =========  ================
 
 The scan flops have only an inverting output, so every flop inverts the
 pattern. The column "out vs in" gives the polarity that the scan shift
 simulation traced through the routed netlists of both levels, where the
-partitions' chains also pass inverters. That simulation ran in the release
-build (top-r20 and bank-r7) and traced the same polarity as in 1.0, and the
+partitions' chains also pass inverters. That simulation ran in the recorded
+build (top-r25 and bank-r11) and traced the same polarity as in 1.0.1, and the
 run column above names where the flop counts come from.
 
 Mode ``shift`` holds ``scan_en`` high and runs both clock ports at 100 MHz
@@ -561,14 +573,14 @@ After shift every flop and every SRAM word is undefined. The first
 functional edge can even enable an SRAM with the request registers that were
 shifted in. Both resets must follow, and then March LR or a restore, which
 zero-fills because ``contents_valid`` is clear. The scan shift simulation did
-exactly this on the routed netlists of both levels of the release build:
+exactly this on the routed netlists of both levels of the recorded build:
 
 =================================================  ==============  ================
 figure                                             value           run
 =================================================  ==============  ================
-load time of the longest chain at 100 MHz          8.45 us         top-r16
-chains flushed in the scan shift simulation        24 of 24        top-r20, bank-r7
-March LR after shift and both resets, to open      16,128 cycles   top-r20, bank-r7
+load time of the longest chain at 100 MHz          8.45 us         top-r25
+chains flushed in the scan shift simulation        24 of 24        top-r25, bank-r11
+March LR after shift and both resets, to open      16,128 cycles   top-r25, bank-r11
 =================================================  ==============  ================
 
 Error outputs
@@ -617,20 +629,20 @@ access in every cycle. The activity comes from a simulation without cell
 delays, so glitch power is left out. The top's sign-off counts each copy with
 the total of the partition's own run.
 
-==========================================================  ==========  ================  =============
-item                                                        value       run               basis
-==========================================================  ==========  ================  =============
-workload length                                             3,097 ns    bank-r6, top-r18  sign-off
-block, total                                                386.5 mW    top-r18           est. (SRAM)
-four partitions, each counted with its own run              361.3 mW    top-r18, bank-r6  est. (SRAM)
-top's own cells (clock, sequential, combinational)          25.24 mW    top-r18           sign-off
-top's own clock                                             3.08 mW     top-r18           sign-off
-one partition, total                                        90.32 mW    bank-r6           est. (SRAM)
-one partition, 12 SRAM macros                               82.33 mW    bank-r6           est. (SRAM)
-one partition, SRAM full-load figure within it              46.0 mW     bank-r6           est. (SRAM)
-one partition, cells (clock, sequential, combinational)     7.98 mW     bank-r6           sign-off
-one partition, clock                                        1.20 mW     bank-r6           sign-off
-==========================================================  ==========  ================  =============
+==========================================================  ==========  =================  =============
+item                                                        value       run                basis
+==========================================================  ==========  =================  =============
+workload length                                             3,097 ns    bank-r11, top-r25  sign-off
+block, total                                                386.0 mW    top-r25            est. (SRAM)
+four partitions, each counted with its own run              361.3 mW    top-r25, bank-r11  est. (SRAM)
+top's own cells (clock, sequential, combinational)          24.72 mW    top-r25            sign-off
+top's own clock                                             3.89 mW     top-r25            sign-off
+one partition, total                                        90.32 mW    bank-r11           est. (SRAM)
+one partition, 12 SRAM macros                               82.33 mW    bank-r11           est. (SRAM)
+one partition, SRAM full-load figure within it              46.0 mW     bank-r11           est. (SRAM)
+one partition, cells (clock, sequential, combinational)     7.98 mW     bank-r11           sign-off
+one partition, clock                                        1.20 mW     bank-r11           sign-off
+==========================================================  ==========  =================  =============
 
 The SRAM power is what the kit's Liberty states plus the specification's
 full-load figure (5 mW for each 256x128 macro and 1.5 mW for each 256x34
@@ -687,32 +699,35 @@ Sign-off results
 Each level was signed off on its own layout, the top with the partition's
 abstract and timing model in place of each copy.
 
-=========  =======  =======  ======  ======================================  =============================================
-level      run      verdict  passed  failed                                  not applicable
-=========  =======  =======  ======  ======================================  =============================================
-partition  bank-r7  PASS     29      none                                    frozen, antenna, rebuilt, levels, faults
-partition  bank-r6  PASS     29      none                                    frozen, antenna, rebuilt, levels, faults
-top        top-r20  PASS     30      none                                    frozen, antenna, rebuilt, faults
-top        top-r19  PASS     30      none                                    frozen, antenna, rebuilt, faults
-=========  =======  =======  ======  ======================================  =============================================
+=========  ========  =======  ======  ======================================  =====================================================
+level      run       verdict  passed  failed                                  not applicable
+=========  ========  =======  ======  ======================================  =====================================================
+partition  bank-r11  PASS     28      none                                    frozen, antenna, rebuilt, levels, faults, record
+top        top-r25   PASS     29      none                                    frozen, antenna, rebuilt, faults, record
+partition  bank-r9   PASS     29      none                                    frozen, antenna, rebuilt, levels, faults
+=========  ========  =======  ======  ======================================  =====================================================
 
-bank-r7 and top-r20 are the whole runs of the release build, and bank-r6 and
-top-r19 the runs under the release bars (``signoff run --release``) on the
-same layouts. Each compared its figures with the record. The top's runs
-read the partition's report of bank-r7 (top-r20) or bank-r6 (top-r19). The
-figures below come from bank-r6 and top-r18. bank-r7 and top-r20 gave the
-same figures, but for the simulation time.
+top-r27, bank-r12 and top-r26 had not finished when these notes were
+written, and their rows are open.
+
+bank-r11 and top-r25 are the recorded build. They wrote their figures into the
+record (``make signoff RECORD=1``), so their record check did not compare, and
+top-r25 read the partition's report of bank-r11. bank-r9 and top-r27 are the
+runs under the release bars (``signoff run --release``) on the same layouts,
+and they compared their figures with the record. bank-r12 and top-r26 are the
+whole runs of the release build. The figures below come from bank-r11 and
+top-r25.
 
 The remaining sign-off figures of both levels:
 
 =============================================  ============  ====================  ====================
-item                                           limit         partition, bank-r6    top, top-r18
+item                                           limit         partition, bank-r11   top, top-r25
 =============================================  ============  ====================  ====================
 DRC violations                                 0             0                     0
 DRC windows checked                            none          63 of 315             360 of 1,800
-markers in rules that stock blocks break too   not judged    33,053 in 10 rules    185,385 in 13 rules
+markers in rules that stock blocks break too   not judged    33,053 in 10 rules    191,828 in 14 rules
 mutants caught, all                            at least 85%  96.7% (29 of 30)      100% (30 of 30)
-mutants caught, control                        at least 70%  95.0% (19 of 20)      95.0% (19 of 20)
+mutants caught, control                        at least 70%  100% (20 of 20)       95.0% (19 of 20)
 line coverage                                  at least 90%  100% (192 of 192)     98.9% (986 of 997)
 branch coverage                                at least 90%  98.6% (69 of 70)      95.0% (384 of 404)
 =============================================  ============  ====================  ====================
@@ -723,6 +738,12 @@ control mutants in bank-r6 are 19 of 20 where bank-r5 caught all 20. bank-r7
 also has 19 of 20, counting the partition bench: it caught that mutant, and
 another, which changes only the clock power of the read-data register and
 which bank-r6 had set aside, survived (see "What was not checked").
+
+bank-r11 catches all 20 control mutants with the partition bench, because the
+sign-off's rule set the clock-gate mutant aside again, as in bank-r5 and
+bank-r6. By the design's testbench alone it catches 19 of 20 (95%). The
+reset of ``rsp_valid`` is caught only by the partition bench, so the release
+run bank-r9 misses it too and also counts 19 of 20.
 
 What was not checked
 --------------------
@@ -741,62 +762,62 @@ the design. The open items:
      - The kit's SRAM Liberty is typical only, so every path through an
        SRAM at SS and FF, and the power and drop built on the SRAM power,
        are estimates.
-     - top-r18, bank-r6
+     - top-r25, bank-r11
    * - SRAM layout
      - None. DRC and LVS took the SRAMs as black boxes made of their LEF
        pins.
-     - bank-r6
+     - bank-r11
    * - top timing
      - Against the partition's Liberty model, not flat. Flat timing is the
        project's own check and is not part of the sign-off's verdict.
-     - top-r18
+     - top-r25
    * - crosstalk
      - Not analysed at either level, and the router's own noise repairs are
        turned off, because no limit asks for them. The sign-off's extraction
        uses one set of RC rules for the slow and the fast corner, so its two
        corners see the same wire capacitance. Chip wires over the block were
        never present.
-     - top-r18, bank-r6
+     - top-r25, bank-r11
    * - electromigration
      - Not checked, on signal nets or on the grid. The grid analysis
        prints the largest current in a grid segment with no limit applied:
-       0.40 mA on VDD and on VSS in the partition, 4.45 mA on VDD and
+       0.40 mA on VDD and on VSS in the partition, 4.46 mA on VDD and
        8.35 mA on VSS at the top.
-     - top-r18, bank-r6
+     - top-r25, bank-r11
    * - antenna
      - Not checked anywhere, including the SRAM pins and the block's pins,
        because the kit has no antenna rules.
-     - top-r18, bank-r6
+     - top-r25, bank-r11
    * - DRC
      - The deck ran on a fifth of the windows at each level, and markers in
        rules that stock blocks break too were not judged (see "Sign-off
        results").
-     - top-r18, bank-r6
+     - top-r25, bank-r11
    * - LVS
      - ASAP7 has no LVS deck. Metal and vias were traced to the cells' pins,
        no device was extracted, and at the top each partition was traced to
        its pins.
-     - top-r18, bank-r6
+     - top-r25, bank-r11
    * - static drop
      - Static only, with ideal supplies at the bump points and the bump map
        above. No dynamic drop, no package, R0 only.
-     - top-r18, bank-r6
+     - top-r25, bank-r11
    * - power
      - One workload, no glitch power.
-     - top-r18, bank-r6
+     - top-r25, bank-r11
    * - equivalence
      - Proved with ``scan_en`` at 0 only, and the scan outputs are not
        compared. In the partition 32 of 10,040 compare points rest on 20,000
        random cycles instead of a proof.
-     - top-r18, bank-r6
+     - top-r25, bank-r11
    * - scan
      - Shift only. No capture mode is constrained, and no test patterns or
        fault coverage exist. ``scan_en`` is not timed.
-     - top-r18, bank-r6
+     - top-r25, bank-r11
    * - routing rules
      - Nets with a non-default rule were held to the LEF's spacing, not to
        that rule's. Fanout is not limited.
-     - top-r18, bank-r6
+     - top-r25, bank-r11
    * - mutants
      - The partition's survivor among all mutants, within the bars, is an
        inverted bit of the repair-entry correction that only a second upset
@@ -807,8 +828,9 @@ the design. The open items:
        reset of ``bank_req_valid`` in arbiter 1, and the top's bench does
        not see it. In bank-r7 a control mutant that holds the enable of the
        read-data register's clock gate on survived. It changes only clock
-       power, and bank-r5 and bank-r6 had set it aside by rule.
-     - top-r18, bank-r6, bank-r7
+       power, and bank-r5, bank-r6, bank-r9 and bank-r11 set it aside by
+       rule.
+     - top-r25, bank-r11, bank-r9, bank-r7
    * - protocol models
      - The Murphi models leave out four clients, scrub reads and refused
        banks, and their wait bound holds for two clients and the engine

@@ -799,44 +799,54 @@ Sizes
 -----
 
 We planned about 20,000 placed cells per partition and 17,000 at the top,
-about 97,000 in all besides the 48 macros. The release-1.0.1 build (runs
-bank-r7 and top-r20, counted by scripts/cell_classes.py from the final DEFs,
+about 97,000 in all besides the 48 macros. The release-1.1 build (runs
+bank-r11 and top-r25, counted by scripts/cell_classes.py from the final DEFs,
 without fillers, decaps, taps and macros) gives:
 
 ============================  ============  ============
 class                         ``ocm_bank``  ``ocm``
 ============================  ============  ============
-synthesized cells             17,099        20,104
-logic                         14,136        13,547
+synthesized cells             17,099        19,940
+logic                         14,136        13,874
 flops and clock gates         2,832         6,019
-setup repair buffers          2,710         10,929
-slew and wire repair buffers  20            1,128
-hold buffers                  1,800         3,469
-port buffers                  588           1,946
-clock tree                    204           294
+spine repeaters               0             2,983
+setup repair buffers          2,710         3,983
+slew and wire repair buffers  20            1,693
+hold buffers                  1,800         1,475
+port buffers                  588           2,378
+clock tree                    204           468
 ties                          4             10
-placed cells                  22,294        37,342
+placed cells                  22,294        32,883
 ============================  ============  ============
 
-That is 126,518 placed cells with the four copies, about 30% over the plan.
+That is 122,059 placed cells with the four copies, about 26% over the plan.
 The function itself (logic, flops and clock gates) lands on the plan, 16,968
-cells in a partition and 19,566 at the top. What sets the rest:
+cells in a partition and 19,893 at the top. What sets the rest:
 
-* At the top the setup repair buffers are mostly the repeaters of the spine,
-  which carries about 2,350 wires up to 700 um to and from the far pair, and of
-  the south band. The port buffers are one for each switching port.
-* Of the top's hold buffers in the 1.0 build, 2,337 lead to flop data inputs,
-  405 to scan inputs, 842 to other logic and 9 to ports. The input budgets
-  allow a minimum delay of 0 ps, and the port buffers stand at the pins, so
-  the paths from the inputs to the client port registers need padding. In
-  1.0.1 the routed repair pads with BUFx2 and BUFx4 in place of the barred HB
-  delay cells, which takes 33 more.
+* The spine carries about 2,350 wires up to 700 um to and from the far pair,
+  and the client port wires run 110 to 330 um from the south edge to their
+  registers. After a placement without timing mode, every wire between a
+  partition pin and its far end gets BUFx4 repeaters at steps of at most
+  150 um, planned in columns over the spine. The repairs buffer the rest,
+  most of it on the client port wires.
+* Every port that switches has one buffer, 2,392 at the top, as the
+  sign-off's electrical check asks. The class count holds those that the
+  buffering step made.
+* Of the top's hold buffers, 426 pad paths from the client request inputs,
+  whose budgets allow a minimum delay of 0 ps from the mean clock arrival,
+  and 505 pad scan inputs.
 * Of the partition's hold buffers, 421 lead to SRAM inputs, whose hold time
   is about 50 ps at every corner, 243 to scan inputs between leaf buffers,
   360 to flop data inputs and 786 to other logic. Ordering the chains by
   clock leaf after the tree took them from 2,955 to 1,800.
 * The router's own noise cures, which no limit asks for, are turned off. They
   had put 21,714 buffers on nets into and over the partitions at the top.
+
+Release 1.1 took the top from 37,342 placed cells and 5,087 um2 of cells to
+32,883 and 4,672 um2 (run record "Top area recovery"). The targets of that
+release, 30,000 cells and 4,324 um2, were missed. The flops and clock gates
+alone are 2,205 um2 of the top, and the wire that the spine and the client
+ports must carry sets the repeaters.
 
 ``MERGE_ENTRIES`` stays at 2. Each further entry adds about 290 flops and their
 muxes to every partition, so 2 is the count nearest the partition's plan. At
@@ -963,30 +973,31 @@ document had left open:
 Release build
 -------------
 
-The release build of 1.0.1 is one ``make signoff`` from a clean checkout of
-commit deb1f52 (runs bank-r7 and top-r20). Flat timing reads both levels'
-final netlists with the sign-off's parasitics, setup at SS and hold at FF,
-for each placed copy (in ps):
+The release build of 1.1 is one ``make signoff`` from a clean checkout of
+commit afa4be1 (runs bank-r12 and top-r26), whose recorded figures come from
+the build of the same flow in bank-r11 and top-r25. Flat timing reads both
+levels' final netlists with the sign-off's parasitics, setup at SS and hold
+at FF, for each placed copy (in ps, top-r25):
 
 ========  ======  =================  ================  =================
 copy      orient  request (to copy)  inside the copy   response (from)
 ========  ======  =================  ================  =================
-u_bank0   R0      +202.9 / +36.9     +33.6 / +14.1     +182.4 / +46.0
-u_bank1   MY      +226.9 / +48.3     +33.6 / +14.1     +176.2 / +49.8
-u_bank2   R0      +120.3 / +181.2    +33.6 / +14.1     +123.2 / +138.8
-u_bank3   MY      +102.8 / +180.1    +33.6 / +14.1     +103.0 / +135.8
+u_bank0   R0      +143.1 / +39.1     +33.6 / +14.1     +109.8 / +34.7
+u_bank1   MY      +100.0 / +43.5     +33.6 / +14.1     +125.6 / +38.8
+u_bank2   R0      +72.9 / +195.6     +33.6 / +14.1     +29.0 / +112.5
+u_bank3   MY      +39.2 / +202.4     +33.6 / +14.1     +24.2 / +93.9
 ========  ======  =================  ================  =================
 
-Paths of the top alone meet with +17.5 ps of setup and +12.6 ps of hold,
+Paths of the top alone meet with +16.9 ps of setup and +10.4 ps of hold,
 with the port budgets counted from the top's own registers as in the
 sign-off. The sign-off gives +30.1 ps of setup and +14.1 ps of hold in the
-partition and +20.2 ps and +12.6 ps at the top. The read latency is 7 cycles
-to every bank. The workload draws 386.5 mW in the block at the typical
+partition and +17.9 ps and +10.4 ps at the top. The read latency is 7 cycles
+to every bank. The workload draws 386.0 mW in the block at the typical
 corner, 90.3 mW of it in each partition and 82.3 mW of that in its SRAMs (an
 estimate, which adds the kit's Liberty power of the SRAMs to their full-load
-figure). The static drop is 0.365% in the partition and 1.418% at the top,
-1.783% together. The figures that rest on the SRAMs' typical-only model are
-estimates.
+figure), and 24.7 mW in the top's own cells. The static drop is 0.365% in
+the partition and 1.418% at the top, 1.783% together. The figures that rest
+on the SRAMs' typical-only model are estimates.
 
 RTL freeze
 ----------
