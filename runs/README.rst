@@ -72,6 +72,7 @@ bank-r8    sign-off               +30.1       0             +14.1     0         
 bank-r9    sign-off, release      +30.1       0             +14.1     0           0         22294  86.4 x 345.6
 bank-r10   sign-off               +30.1       0             +14.1     0           0         22294  86.4 x 345.6
 bank-r11   sign-off               +30.1       0             +14.1     0           0         22294  86.4 x 345.6
+bank-r12   sign-off               +30.1       0             +14.1     0           0         22294  86.4 x 345.6
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * bank-p1a and bank-p1b: bank_placement_density.rst.
@@ -318,3 +319,9 @@ top-r25    sign-off               +17.9       0             +10.4     0         
   passed, and their figures are the record of release 1.1 in signoff.csv
   since commit afa4be1. The whole sign-off runs of top-r25 and bank-r11 and
   the release run bank-r9 head signoff_ocm.txt and signoff_ocm_bank.txt.
+* bank-r12 and top-r26 are the release build of 1.1, ``make signoff`` on
+  commit afa4be1 from a clean checkout. Its final DEFs, netlists and the
+  partition's views are byte for byte those of bank-r11 and top-r25.
+  bank-r12 gave SIGNOFF PASS with the record check comparing; top-r26 and
+  top-r27, ``signoff run --release`` on top-r25's layout, were running when
+  this table was last written.
