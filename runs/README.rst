@@ -200,6 +200,7 @@ top-r24    final                  +14.9       0             +10.4     0         
 top-r24    sign-off, part         n/a         n/a           n/a       0           n/a       32883  232.8 x 745.2
 top-r25    final                  +14.9       0             +10.4     0           0         32883  232.8 x 745.2
 top-r25    sign-off               +17.9       0             +10.4     0           0         32883  232.8 x 745.2
+top-r27    sign-off, release      +17.9       0             +10.4     0           0         32883  232.8 x 745.2
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * top-p1 to top-p3 ran on a stand-in abstract of the partition (its real pin
@@ -322,6 +323,8 @@ top-r25    sign-off               +17.9       0             +10.4     0         
 * bank-r12 and top-r26 are the release build of 1.1, ``make signoff`` on
   commit afa4be1 from a clean checkout. Its final DEFs, netlists and the
   partition's views are byte for byte those of bank-r11 and top-r25.
-  bank-r12 gave SIGNOFF PASS with the record check comparing; top-r26 and
-  top-r27, ``signoff run --release`` on top-r25's layout, were running when
-  this table was last written.
+  bank-r12 gave SIGNOFF PASS with the record check comparing; top-r26 was
+  running when this table was last written.
+* top-r27 is ``signoff run --release`` on top-r25's layout, beside top-r25
+  and top-r26. It gave SIGNOFF PASS with the record check comparing. Its
+  excerpt follows top-r25's in signoff_ocm.txt.
