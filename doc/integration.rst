@@ -707,10 +707,8 @@ top        top-r25   PASS     29      none                                    fr
 partition  bank-r9   PASS     29      none                                    frozen, antenna, rebuilt, levels, faults
 top        top-r27   PASS     30      none                                    frozen, antenna, rebuilt, faults
 partition  bank-r12  PASS     29      none                                    frozen, antenna, rebuilt, levels, faults
+top        top-r26   PASS     30      none                                    frozen, antenna, rebuilt, faults
 =========  ========  =======  ======  ======================================  =====================================================
-
-top-r26 had not finished when these notes were written, and its row is
-open.
 
 bank-r11 and top-r25 are the recorded build. They wrote their figures into the
 record (``make signoff RECORD=1``), so their record check did not compare, and

@@ -200,6 +200,7 @@ top-r24    final                  +14.9       0             +10.4     0         
 top-r24    sign-off, part         n/a         n/a           n/a       0           n/a       32883  232.8 x 745.2
 top-r25    final                  +14.9       0             +10.4     0           0         32883  232.8 x 745.2
 top-r25    sign-off               +17.9       0             +10.4     0           0         32883  232.8 x 745.2
+top-r26    sign-off               +17.9       0             +10.4     0           0         32883  232.8 x 745.2
 top-r27    sign-off, release      +17.9       0             +10.4     0           0         32883  232.8 x 745.2
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
@@ -318,13 +319,15 @@ top-r27    sign-off, release      +17.9       0             +10.4     0         
 * top-r25 is ``make signoff RECORD=1`` of commit 6f5d71d, with the slew ECO
   on ``spine4987``, beside bank-r11. Both gave SIGNOFF PASS, every own check
   passed, and their figures are the record of release 1.1 in signoff.csv
-  since commit afa4be1. The whole sign-off runs of top-r25 and bank-r11 and
-  the release run bank-r9 head signoff_ocm.txt and signoff_ocm_bank.txt.
+  since commit afa4be1. Their excerpts follow those of the release build in
+  signoff_ocm.txt and signoff_ocm_bank.txt, with the release runs top-r27
+  and bank-r9.
 * bank-r12 and top-r26 are the release build of 1.1, ``make signoff`` on
   commit afa4be1 from a clean checkout. Its final DEFs, netlists and the
   partition's views are byte for byte those of bank-r11 and top-r25.
-  bank-r12 gave SIGNOFF PASS with the record check comparing; top-r26 was
-  running when this table was last written.
+  Both gave SIGNOFF PASS with the record check comparing, and every own
+  check of the build passed. Their excerpts head signoff_ocm.txt and
+  signoff_ocm_bank.txt.
 * top-r27 is ``signoff run --release`` on top-r25's layout, beside top-r25
   and top-r26. It gave SIGNOFF PASS with the record check comparing. Its
   excerpt follows top-r25's in signoff_ocm.txt.
