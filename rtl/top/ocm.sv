@@ -467,6 +467,7 @@ module ocm
   // SEQUENCER
   logic                         bist_command;
   logic                         restore_command;
+  logic                         clear_command;
   logic                         contents_valid;
   logic                         drained;
   logic                         bist_running;
@@ -592,6 +593,7 @@ module ocm
   ocm_error_log u_error_log (
     .clk            (clk),
     .rst            (rst),
+    .clear_command  (clear_command),
     .event_ce       (event_ce),
     .event_ue       (event_ue),
     .event_scrub    (event_scrub),
@@ -644,6 +646,7 @@ module ocm
     .scrub_interval  (scrub_interval),
     .bist_command    (bist_command),
     .restore_command (restore_command),
+    .clear_command   (clear_command),
     .contents_valid  (contents_valid),
     .cfg_go          (cfg_go),
     .cfg_write       (cfg_write),

@@ -28,6 +28,7 @@ module ocm_axil_regs
   output logic [15:0]                  scrub_interval,
   output logic                         bist_command,
   output logic                         restore_command,
+  output logic                         clear_command,
   output logic                         contents_valid,
 
   output logic                         cfg_go,
@@ -155,6 +156,7 @@ module ocm_axil_regs
       scrub_interval  <= 16'h0400;
       bist_command    <= 1'b0;
       restore_command <= 1'b0;
+      clear_command   <= 1'b0;
       contents_valid  <= 1'b0;
       cfg_go          <= 1'b0;
       cfg_write       <= 1'b0;
@@ -163,6 +165,7 @@ module ocm_axil_regs
       ar_ready        <= 1'b0;
       bist_command    <= 1'b0;
       restore_command <= 1'b0;
+      clear_command   <= 1'b0;
       cfg_go          <= 1'b0;
       contents_valid  <= contents_valid || open;
 
@@ -200,6 +203,7 @@ module ocm_axil_regs
                   if (s_axil_wstrb[0]) begin
                     bist_command    <= s_axil_wdata[0];
                     restore_command <= s_axil_wdata[1];
+                    clear_command   <= s_axil_wdata[2];
                   end
                 end
                 default: ;

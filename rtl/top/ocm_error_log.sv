@@ -4,6 +4,7 @@ module ocm_error_log
 (
   input  logic                                       clk,
   input  logic                                       rst,
+  input  logic                                       clear_command,    // aclk pulse from COMMAND bit 2
 
   input  logic [NUM_BANKS-1:0]                       event_ce,
   input  logic [NUM_BANKS-1:0]                       event_ue,
@@ -51,8 +52,25 @@ module ocm_error_log
     return total;
   endfunction
 
+  // CLEAR BY COMMAND
+  // The aclk pulse lasts two clk cycles, and only its first clears, so that an event in the second is kept. The
+  // previous value resets to one, so a pulse already high when reset ends is not taken. An event in the cycle of the
+  // clear is counted and logged after it.
+  logic clear_previous;
+  logic clear;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      clear_previous <= 1'b1;
+    else
+      clear_previous <= clear_command;
+  end
+
+  assign clear = clear_command && !clear_previous;
+
   // COUNTERS
-  // The event sums are registered ahead of the 32-bit adders.
+  // The event sums are registered ahead of the 32-bit adders. A clear selects the events of its cycle after the
+  // adders, since the command arrives from aclk late in the cycle.
   logic [2:0] ce_events;
   logic [2:0] ue_events;
 
@@ -73,10 +91,10 @@ module ocm_error_log
       soft_count <= '0;
       hard_count <= '0;
     end else begin
-      ce_count   <= saturating_add(ce_count, ce_events);
-      ue_count   <= saturating_add(ue_count, ue_events);
-      soft_count <= saturating_add(soft_count, soft_add);
-      hard_count <= saturating_add(hard_count, hard_add);
+      ce_count   <= clear ? 32'(ce_events) : saturating_add(ce_count, ce_events);
+      ue_count   <= clear ? 32'(ue_events) : saturating_add(ue_count, ue_events);
+      soft_count <= clear ? 32'(soft_add) : saturating_add(soft_count, soft_add);
+      hard_count <= clear ? 32'(hard_add) : saturating_add(hard_count, hard_add);
     end
   end
 
@@ -127,12 +145,24 @@ module ocm_error_log
         last_addr     <= {event_addr[chosen], chosen};
         last_codeword <= event_codeword[chosen];
         last_syndrome <= event_syndrome[chosen];
+      end else if (clear) begin
+        last_valid    <= 1'b0;
+        last_ue       <= 1'b0;
+        last_scrub    <= 1'b0;
+        last_addr     <= '0;
+        last_codeword <= '0;
+        last_syndrome <= '0;
       end
       if (hard_found) begin
         hard_valid      <= 1'b1;
         hard_log_bank   <= hard_bank;
         hard_log_group  <= hard_group;
         hard_log_column <= hard_column;
+      end else if (clear) begin
+        hard_valid      <= 1'b0;
+        hard_log_bank   <= '0;
+        hard_log_group  <= '0;
+        hard_log_column <= '0;
       end
     end
   end

@@ -1,0 +1,173 @@
+// Error counters, last error and hard fault logs, and the error outputs.
+module ocm_error_log
+  import ocm_pkg::*;
+(
+  input  logic                                       clk,
+  input  logic                                       rst,
+
+  input  logic [NUM_BANKS-1:0]                       event_ce,
+  input  logic [NUM_BANKS-1:0]                       event_ue,
+  input  logic [NUM_BANKS-1:0]                       event_scrub,
+  input  logic [NUM_BANKS-1:0][BANK_ADDR_BITS-1:0]   event_addr,
+  input  logic [NUM_BANKS-1:0][1:0]                  event_codeword,
+  input  logic [NUM_BANKS-1:0][7:0]                  event_syndrome,
+
+  input  logic [2:0]                                 soft_add,
+  input  logic [2:0]                                 hard_add,
+  input  logic                                       hard_found,
+  input  logic [1:0]                                 hard_bank,
+  input  logic [1:0]                                 hard_group,
+  input  logic [COL_BITS-1:0]                        hard_column,
+
+  input  logic [NUM_BANKS*GROUPS-1:0]                unrepairable,
+  input  logic [NUM_BANKS-1:0]                       entry_error,
+
+  output logic [31:0]                                ce_count,
+  output logic [31:0]                                ue_count,
+  output logic [31:0]                                soft_count,
+  output logic [31:0]                                hard_count,
+  output logic [31:0]                                last_err_addr,
+  output logic [31:0]                                last_err_synd,
+  output logic [31:0]                                hard_log,
+
+  output logic                                       err_ce,
+  output logic                                       err_ue,
+  output logic                                       err_repair
+);
+
+  localparam int PENDING_BITS = 10;
+
+  function automatic logic [31:0] saturating_add(input logic [31:0] count, input logic [2:0] add);
+    logic [32:0] sum;
+    sum = {1'b0, count} + 33'(add);
+    return sum[32] ? '1 : sum[31:0];
+  endfunction
+
+  function automatic logic [2:0] ones(input logic [NUM_BANKS-1:0] bits);
+    logic [2:0] total;
+    total = '0;
+    for (int b = 0; b < NUM_BANKS; b++)
+      total += 3'(bits[b]);
+    return total;
+  endfunction
+
+  // COUNTERS
+  // The event sums are registered ahead of the 32-bit adders.
+  logic [2:0] ce_events;
+  logic [2:0] ue_events;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ce_events <= '0;
+      ue_events <= '0;
+    end else begin
+      ce_events <= ones(event_ce);
+      ue_events <= ones(event_ue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ce_count   <= '0;
+      ue_count   <= '0;
+      soft_count <= '0;
+      hard_count <= '0;
+    end else begin
+      ce_count   <= saturating_add(ce_count, ce_events);
+      ue_count   <= saturating_add(ue_count, ue_events);
+      soft_count <= saturating_add(soft_count, soft_add);
+      hard_count <= saturating_add(hard_count, hard_add);
+    end
+  end
+
+  // LAST ERROR
+  // With several events in one cycle the log keeps an uncorrectable one, lowest bank first.
+  logic                 any_event;
+  logic [1:0]           chosen;
+  logic [NUM_BANKS-1:0] candidates;
+
+  assign any_event = |(event_ce | event_ue);
+  assign candidates = (|event_ue) ? event_ue : event_ce;
+
+  always_comb begin
+    chosen = '0;
+    for (int b = NUM_BANKS - 1; b >= 0; b--)
+      if (candidates[b])
+        chosen = 2'(b);
+  end
+
+  logic                      last_valid;
+  logic                      last_ue;
+  logic                      last_scrub;
+  logic [ADDR_BITS-1:0]      last_addr;
+  logic [1:0]                last_codeword;
+  logic [7:0]                last_syndrome;
+  logic                      hard_valid;
+  logic [1:0]                hard_log_bank;
+  logic [1:0]                hard_log_group;
+  logic [COL_BITS-1:0]       hard_log_column;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_valid      <= 1'b0;
+      last_ue         <= 1'b0;
+      last_scrub      <= 1'b0;
+      last_addr       <= '0;
+      last_codeword   <= '0;
+      last_syndrome   <= '0;
+      hard_valid      <= 1'b0;
+      hard_log_bank   <= '0;
+      hard_log_group  <= '0;
+      hard_log_column <= '0;
+    end else begin
+      if (any_event) begin
+        last_valid    <= 1'b1;
+        last_ue       <= event_ue[chosen];
+        last_scrub    <= event_scrub[chosen];
+        last_addr     <= {event_addr[chosen], chosen};
+        last_codeword <= event_codeword[chosen];
+        last_syndrome <= event_syndrome[chosen];
+      end
+      if (hard_found) begin
+        hard_valid      <= 1'b1;
+        hard_log_bank   <= hard_bank;
+        hard_log_group  <= hard_group;
+        hard_log_column <= hard_column;
+      end
+    end
+  end
+
+  assign last_err_addr = {last_valid, 17'd0, last_ue, last_scrub, last_addr};
+  assign last_err_synd = {16'd0, last_syndrome, 6'd0, last_codeword};
+  assign hard_log = {hard_valid, 18'd0, hard_log_column, hard_log_group, hard_log_bank};
+
+  // ERROR PULSES
+  // Events that arrive together are stretched into one high cycle each. The backlog
+  // stops taking events at half its range, so it cannot wrap.
+  logic [PENDING_BITS-1:0] ce_pending;
+  logic [PENDING_BITS-1:0] ue_pending;
+
+  function automatic logic [PENDING_BITS-1:0] backlog(input logic [PENDING_BITS-1:0] pending,
+                                                      input logic [2:0] events);
+    logic [PENDING_BITS-1:0] left;
+    left = pending - PENDING_BITS'(pending != '0);
+    return pending[PENDING_BITS-1] ? left : left + PENDING_BITS'(events);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ce_pending <= '0;
+      ue_pending <= '0;
+      err_ce     <= 1'b0;
+      err_ue     <= 1'b0;
+      err_repair <= 1'b0;
+    end else begin
+      ce_pending <= backlog(ce_pending, ce_events);
+      ue_pending <= backlog(ue_pending, ue_events);
+      err_ce     <= ce_pending != '0;
+      err_ue     <= ue_pending != '0;
+      err_repair <= (|unrepairable) || (|entry_error);
+    end
+  end
+
+endmodule
