@@ -94,18 +94,32 @@ endef
 .DEFAULT_GOAL := place
 
 # SYNTHESIS
+# $(1) stage, $(2) folder, $(3) RTL files
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 
-synth:
-	$(call stage,synth,$(VERILOG_FILES) $(SDC_FILES) $(LIBRARY_FILES) tools/synth.tcl,\
-	  $(DESIGN_NAME) $(VERILOG_FILES) $(SDC_FILE) $(RESET_INPUTS) $(ASAP7_USE_VT) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(TOOL_VERSIONS),\
-	  rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) && \
+synth_stage = \
+	$(call stage,$(1),$(3) $(SDC_FILES) $(LIBRARY_FILES) tools/synth.tcl,\
+	  $(DESIGN_NAME) $(3) $(SDC_FILE) $(RESET_INPUTS) $(ASAP7_USE_VT) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(TOOL_VERSIONS),\
+	  rm -rf $(2) && mkdir -p $(2) && \
 	  $(ORFS) vars > /dev/null && . $(OBJECTS)/vars.sh && \
-	  SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_DIR=$(2) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_LIB_FILES="$$SLOW_LIB_FILES" \
-	  SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
-	  $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 && \
-	  cat $(SYNTH_DIR)/synth_summary.txt)
+	  SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) VERILOG_FILES='$(3)' \
+	  $(SYNTH_EXE) tools/synth.tcl > $(2)/synth.log 2>&1 && \
+	  cat $(2)/synth_summary.txt)
+
+synth:
+	$(call synth_stage,synth,$(SYNTH_DIR),$(VERILOG_FILES))
+
+# The RTL of now, where a level's configuration names it apart (ECO_VERILOG_FILES), for an ECO on the layout that
+# the flow builds from VERILOG_FILES.
+ECO_SYNTH_DIR := $(BUILD_DIR)/synth_eco
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
+
+.PHONY: synth-eco
+synth-eco:
+	@[ -n "$(ECO_VERILOG_FILES)" ] || { echo "synth-eco: $(LEVEL) names no ECO_VERILOG_FILES"; exit 1; }
+	$(call synth_stage,synth-eco,$(ECO_SYNTH_DIR),$(ECO_VERILOG_FILES))
 
 # FLOORPLAN
 # The netlist and the constraints enter the flow as the files that its own
@@ -114,6 +128,7 @@ floorplan: synth
 	$(call stage,floorplan,$(SYNTH_NETLIST) $(SDC_FILES) $(DESIGN_CONFIG) $(CONFIG_FILES) $(ROUTER_HOOKS),\
 	  $(TOOL_VERSIONS),\
 	  rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports && mkdir -p $(RESULTS) && \
+	  rm -f $(addprefix $(STAMPS)/,global-place place cts global-route route final views spares eco-views eco) && \
 	  cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v && cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc && \
 	  $(ORFS) do-1_synth do-floorplan)
 
@@ -278,15 +293,23 @@ picture:
 	@ls -l $(PICTURE)
 	@[ $$(stat -c %s $(PICTURE)) -lt 204800 ] || echo "$(PICTURE) is over 200 KB: lower PICTURE_WIDTH"
 
+# The pictures of the release's layouts (RELEASE_LAYOUT: eco, after its ECOs), about 1,200 pixels high: the cells
+# alone, and with the wires.
+RELEASE_LAYOUT ?= eco
+RELEASE_DEF := $(BUILD_DIR)/$(RELEASE_LAYOUT)/$(DESIGN_NAME).def
+RELEASE_PICTURE_HEIGHT ?= 1200
+release_picture = \
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_$(1) \
+	  PICTURE_DEF=$(PROJECT_DIR)/$(RELEASE_DEF) PICTURE_FILE=$(PROJECT_DIR)/$(2) \
+	  PICTURE_HEIGHT=$(RELEASE_PICTURE_HEIGHT) PICTURE_WIRES=$(3) > /dev/null && ls -l $(2)
+
 .PHONY: routed-picture
 routed-picture:
-	@[ -f $(FINAL_DIR)/$(DESIGN_NAME).def ] || { echo "routed-picture: $(FINAL_DIR)/$(DESIGN_NAME).def is missing"; exit 1; }
-	rm -f $(ROUTED_PICTURE)
-	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(PICTURE_EXE) \
-	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=6_picture \
-	  PICTURE_DEF=$(PROJECT_DIR)/$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_FILE=$(PROJECT_DIR)/$(ROUTED_PICTURE) \
-	  PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) > /dev/null
-	@ls -l $(ROUTED_PICTURE)
+	@[ -f $(RELEASE_DEF) ] || { echo "routed-picture: $(RELEASE_DEF) is missing"; exit 1; }
+	rm -f $(PICTURE) $(ROUTED_PICTURE)
+	$(call release_picture,placed,$(PICTURE),0)
+	$(call release_picture,routed,$(ROUTED_PICTURE),1)
 
 # FLOORPLAN CHECK
 # The check's full log lies beside the DEF that it reads.
@@ -393,10 +416,12 @@ FLAT_SIGNOFF_DIR ?= build/signoff
 FLAT_DIR ?= $(BUILD_DIR)/flat_timing
 # The script reads a copy of the SDC in which the port budgets leave out the partition copies' registers.
 FLAT_SDC ?= $(SDC_FILE)
-FLAT_TOP_NETLIST := $(FINAL_DIR)/$(DESIGN_NAME).v
-FLAT_BLOCK_NETLIST := build/$(FLAT_BLOCK)/final/$(FLAT_BLOCK).v
+# FLAT_LAYOUT names the layouts' folder: eco, those of the release after its ECOs, or final, the flow's.
+FLAT_LAYOUT ?= eco
+FLAT_TOP_NETLIST := build/$(DESIGN_NAME)/$(FLAT_LAYOUT)/$(DESIGN_NAME).v
+FLAT_BLOCK_NETLIST := build/$(FLAT_BLOCK)/$(FLAT_LAYOUT)/$(FLAT_BLOCK).v
 
-flat_flow_spef = build/$(1)/final/$(1).spef
+flat_flow_spef = build/$(1)/$(FLAT_LAYOUT)/$(1).spef
 flat_signoff_spef = $(FLAT_SIGNOFF_DIR)/$(1)/parasitics/$(2).spef
 flat_extraction = $(if $(filter flow,$(FLAT_PARASITICS)),$(flat_flow_spef),$(flat_signoff_spef))
 FLAT_TOP_SPEF_slow ?= $(call flat_extraction,$(DESIGN_NAME),SS)
@@ -419,7 +444,7 @@ flat_session = \
     RUN_LOG_NAME_STEM=flat_timing_$(1) LOG_DIR=$(abspath $(FLAT_DIR)) \
     FLAT_CORNER=$(1) FLAT_BLOCK=$(FLAT_BLOCK) FLAT_SDC=$(abspath $(FLAT_SDC)) FLAT_MACROS='$(FLAT_MACROS)' \
     FLAT_EXTRACTION='$(FLAT_LABEL_$(FLAT_PARASITICS))' \
-    FLAT_TOP_DEF=$(abspath $(FINAL_DIR)/$(DESIGN_NAME).def) \
+    FLAT_TOP_DEF=$(abspath build/$(DESIGN_NAME)/$(FLAT_LAYOUT)/$(DESIGN_NAME).def) \
     FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF_$(1))) \
     FLAT_BLOCK_NETLIST=$(abspath $(FLAT_BLOCK_NETLIST)) FLAT_BLOCK_SPEF=$(abspath $(FLAT_BLOCK_SPEF_$(1))) \
     FLAT_REPORT=$(abspath $(FLAT_DIR))/flat_$(1).txt \

@@ -12,6 +12,8 @@ COPIES := 4
 CORNERS := slow fast
 MODES := func shift
 FINAL_ROOT ?= build
+# The layouts of the release: eco, after its ECOs (final: the flow's, before them)
+HANDOFF_LAYOUT ?= eco
 HANDOFF_DIR ?= build/handoff
 
 PROJECT_DIR := $(CURDIR)
@@ -26,7 +28,7 @@ SPEF_OUT := $(HANDOFF_DIR)/spef
 LEF_OUT := $(HANDOFF_DIR)/lef
 LIB_OUT := $(HANDOFF_DIR)/lib
 MANIFEST := $(HANDOFF_DIR)/MANIFEST.txt
-final = $(FINAL_ROOT)/$(1)/final/$(1)
+final = $(FINAL_ROOT)/$(1)/$(HANDOFF_LAYOUT)/$(1)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -86,7 +88,7 @@ session() {
     DESIGN_CONFIG=$(PROJECT_DIR)/flow/$$level/config.mk PROJECT_DIR=$(PROJECT_DIR) \
     WORK_HOME=$(abspath $(WORK))/$$level OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
     LOG_DIR=$(abspath $(LOGS)) RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/$$script RUN_LOG_NAME_STEM=$$log \
-    HANDOFF_ODB=$(abspath $(FINAL_ROOT))/$$level/final/$$level.odb "$$@" run > /dev/null \
+    HANDOFF_ODB=$(abspath $(FINAL_ROOT))/$$level/$(HANDOFF_LAYOUT)/$$level.odb "$$@" run > /dev/null \
   || { echo "handoff: session $$log failed, see $(LOGS)/$$log.log"; return 1; }
   ( $(call check_log,$(LOGS)/$$log.log) )
 }
@@ -183,7 +185,7 @@ netlists: inputs
 	@$(step_start)
 	mkdir -p $(NETLIST_OUT)
 	for level in $(BLOCK) $(TOP); do
-	  cp $(FINAL_ROOT)/$$level/final/$$level.v $(NETLIST_OUT)/$$level.v
+	  cp $(FINAL_ROOT)/$$level/$(HANDOFF_LAYOUT)/$$level.v $(NETLIST_OUT)/$$level.v
 	done
 	cat $(NETLIST_OUT)/$(BLOCK).v $(NETLIST_OUT)/$(TOP).v > $(FLAT_NETLIST)
 	$(call views,$(NETLIST_OUT)/*.v)
@@ -513,24 +515,24 @@ manifest: sdc netlists gds spef lef liberty
 	  row() { printf '%-28s %-8s %-10s %-6s %-34s %s\n' $$1 $$2 $$3 $$4 $$5 $$(sha256sum $(HANDOFF_DIR)/$$1 | cut -c1-64); }
 	  row gds/$(TOP).gds gds - - $(call final,$(TOP)).gds
 	  for level in $(BLOCK) $(TOP); do
-	    row lef/$$level.lef lef - - $(FINAL_ROOT)/$$level/final/$$level.odb
+	    row lef/$$level.lef lef - - $(FINAL_ROOT)/$$level/$(HANDOFF_LAYOUT)/$$level.odb
 	  done
 	  for level in $(BLOCK) $(TOP); do
 	    for corner in $(CORNERS); do
 	      label=$$corner; [ $$corner = slow ] && label='slow(SS)' || label='fast(FF)'
 	      for mode in $(MODES); do
-	        row lib/$${level}_$${corner}_$$mode.lib liberty $$label $$mode $(FINAL_ROOT)/$$level/final/$$level.odb
+	        row lib/$${level}_$${corner}_$$mode.lib liberty $$label $$mode $(FINAL_ROOT)/$$level/$(HANDOFF_LAYOUT)/$$level.odb
 	      done
 	    done
 	  done
 	  for level in $(BLOCK) $(TOP); do
-	    row netlist/$$level.v verilog - - $(FINAL_ROOT)/$$level/final/$$level.v
+	    row netlist/$$level.v verilog - - $(FINAL_ROOT)/$$level/$(HANDOFF_LAYOUT)/$$level.v
 	  done
-	  row netlist/$(TOP)_flat.v verilog - - "$(FINAL_ROOT)/{$(BLOCK),$(TOP)}/final/*.v"
+	  row netlist/$(TOP)_flat.v verilog - - "$(FINAL_ROOT)/{$(BLOCK),$(TOP)}/$(HANDOFF_LAYOUT)/*.v"
 	  for level in $(BLOCK) $(TOP); do
 	    for corner in $(CORNERS); do
 	      label=$$corner; [ $$corner = slow ] && label='slow(SS)' || label='fast(FF)'
-	      row spef/$${level}_$$corner.spef spef $$label - $(FINAL_ROOT)/$$level/final/$$level.odb
+	      row spef/$${level}_$$corner.spef spef $$label - $(FINAL_ROOT)/$$level/$(HANDOFF_LAYOUT)/$$level.odb
 	    done
 	  done
 	  for level in $(BLOCK) $(TOP); do

@@ -6,18 +6,20 @@ FLOW_HOME ?= /opt/orfs/flow
 SCAN_DIR := build/scan_sim
 SCAN_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_TIMEOUT ?= 900
+SCAN_LAYOUT ?= eco
 XPROP_DIR := build/xprop
 XPROP_TIMEOUT ?= 300
 
 # NETLISTS
-# The routed netlist of a level when the flow has written it, else one written
+# The routed netlist of a level when the flow has written it (SCAN_LAYOUT: eco, the layouts of the release, or
+# final, those of the flow before the ECO), else one written
 # by laypnr from the placed and stitched database. SCAN_TOP_NETLIST and
 # SCAN_BANK_NETLIST name other netlists.
 #   $(1) level, $(2) netlist given on the command line
 scan_odb = build/$(1)/pnr/results/asap7/$(1)/base/3_place.odb
 scan_netlist = \
 	if [ -n "$(2)" ]; then source=$(2); \
-	elif [ -f build/$(1)/final/$(1).v ]; then source=build/$(1)/final/$(1).v; \
+	elif [ -f build/$(1)/$(SCAN_LAYOUT)/$(1).v ]; then source=build/$(1)/$(SCAN_LAYOUT)/$(1).v; \
 	elif [ -f $(call scan_odb,$(1)) ]; then source=$(call scan_odb,$(1)); \
 	else echo "scan_sim: no netlist or placed database of $(1), FAIL"; exit 1; fi; \
 	echo "scan_sim: $(1) from $$source"; \
