@@ -90,13 +90,13 @@ pins:
 	python3 scripts/pin_list.py build/handoff/pins
 
 # PICTURES
-# The placed and routed layout of both levels, drawn into build/ and copied over
+# The release's layouts of both levels, with and without their wires, drawn into build/ and copied over
 # the README's pictures in doc/images, which are committed with the records of
 # the build that drew them.
 .PHONY: pictures
 pictures:
 	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory -f tools/flow.mk LEVEL=$$level picture routed-picture && \
+	  $(MAKE) --no-print-directory -f tools/flow.mk LEVEL=$$level routed-picture && \
 	  cp build/$$level/$${level}_placed.png build/$$level/$${level}_routed.png doc/images/ || exit 1; \
 	done
 

@@ -37,7 +37,7 @@ def figures(level):
 # THRESHOLD VOLTAGE SHARE
 # Cells of the final netlist by the flavour suffix of their names.
 for level in LEVELS:
-    netlist = Path(f"build/{level}/final/{level}.v")
+    netlist = Path(f"build/{level}/eco/{level}.v")
     if not netlist.exists():
         record(f"{level} SLVT share", False, f"{netlist} is missing")
         continue

@@ -37,25 +37,31 @@ steps=""
 # PARTITION
 # The partition's sign-off runs while the top is built on its views.
 steps="$steps flow_ocm_bank"
-step flow_ocm_bank make --no-print-directory -f tools/flow.mk LEVEL=ocm_bank THREADS=$threads final views
+# The flow builds the layouts of release 1.1 and their views, on which the top is built; the ECOs of the release
+# then add the partition's spares and the top's patch and spares.
+step flow_ocm_bank sh -c "make --no-print-directory -f tools/flow.mk LEVEL=ocm_bank THREADS=$threads final views && \
+  make --no-print-directory -f tools/partition_eco.mk THREADS=$threads spares eco-views"
 steps="$steps signoff_ocm_bank flow_ocm"
 step signoff_ocm_bank signoff run signoff/ocm_bank.toml $record -j $threads --out build/signoff/ocm_bank &
 partition_signoff=$!
 
 # TOP
 # The top's power and IR checks read the partition's sign-off report, so its sign-off waits for that run.
-step flow_ocm make --no-print-directory -f tools/flow.mk LEVEL=ocm THREADS=$threads final
+step flow_ocm make --no-print-directory -f tools/top_eco.mk THREADS=$threads eco
 wait $partition_signoff
 steps="$steps signoff_ocm"
 step signoff_ocm signoff run signoff/ocm.toml $record -j $signoff_cores --out build/signoff/ocm &
 
 # OWN CHECKS
-steps="$steps unit xprop scan_sim floorplan_check barred_cells_bad_case"
+steps="$steps unit xprop scan_sim floorplan_check barred_cells_bad_case views_compare compare_views_bad_case"
 step unit make --no-print-directory unit
 step xprop make --no-print-directory xprop
 step scan_sim make --no-print-directory scan-sim
 step floorplan_check make --no-print-directory floorplan-check
 step barred_cells_bad_case sh tests/cases/barred_cells_bad.sh
+# The partition's views after its spares, against those of release 1.1: a pin or arc that differs fails.
+step views_compare python3 scripts/compare_views.py build/ocm_bank/views build/ocm_bank/eco_views
+step compare_views_bad_case sh tests/cases/compare_views_bad.sh
 wait
 
 # Flat timing and the targets read the sign-off's parasitics and reports.

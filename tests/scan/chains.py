@@ -173,11 +173,17 @@ def main():
         print(f"chain {chain:2d}  flops {flops:4d}  inverters {inverters:2d}  "
               f"{'inverted' if inverted[-1] else 'true'}  {' '.join(path)}")
 
-    flops_top = sum(1 for cell, _ in top.cells.values() if cell_kind(cell) == "flop")
-    flops_bank = sum(1 for cell, _ in bank.cells.values() if cell_kind(cell) == "flop")
-    total = flops_top + BANKS * flops_bank
-    print(f"chains: {len(tracer.flops_seen)} of {total} scan flops on the chains")
-    if len(tracer.flops_seen) != total:
+    # Spare flops (spare_*) stand on no chain and no clock until a metal-only change uses them.
+    def count(module, spare):
+        return sum(1 for name, (cell, _) in module.cells.items()
+                   if cell_kind(cell) == "flop" and name.lstrip("\\").startswith("spare_") == spare)
+
+    total = count(top, False) + BANKS * count(bank, False)
+    spares = count(top, True) + BANKS * count(bank, True)
+    on_chains = sum(1 for name in tracer.flops_seen if not name.split(".")[-1].lstrip("\\").startswith("spare_"))
+    print(f"chains: {on_chains} of {total} scan flops on the chains; {spares} spare flops, "
+          f"{len(tracer.flops_seen) - on_chains} of them on a chain")
+    if on_chains != total:
         print("chains: some scan flops are on no chain")
         failed = True
 
