@@ -1,27 +1,30 @@
 #!/usr/bin/env python3
 """Functional patch of a routed netlist from two syntheses.
 
-The synthesis of the earlier RTL (the one that the layout was built from) and
-that of the changed RTL are compared net by net: a net's signature is its
-function over the registers, ports, partition pins and clock gates, built from
-the gates' kinds (size and threshold left out). A register, partition pin,
-clock gate pin or output port whose input signature differs, or that is new,
-is a changed sink. Its cone is copied from the new synthesis down to nets that
-the earlier synthesis has too; those are found in the layout's final netlist
-through their driver, which keeps its name there. A driver that the layout no
-longer has (taken by repair) is copied as well.
+The registers that the change names (--registers) and whose input cones differ
+between the synthesis of the earlier RTL (from which the layout was built) and
+that of the changed RTL, or that are new, are the changed sinks. Each one's
+cone is copied from the new synthesis down to nets that the layout's final
+netlist has already: a net of the new synthesis is taken as equal to a net of
+the final netlist when both have the same values over biased random patterns,
+with the same values at the same registers, ports and partition pins. The
+equivalence check of the patched netlist against the new synthesis proves
+those pairs or refutes them.
 
 Writes a Tcl file of patch steps for flow/scripts/eco_logic.tcl and a summary.
 Registers keep their names; new gates and nets get the prefix eco_.
 
-    eco_patch.py --old OLD.v --new NEW.v --final FINAL.v --lef A.lef ... --tcl OUT.tcl --summary OUT.txt
+    eco_patch.py --old OLD.v --new NEW.v --final FINAL.v --lef A.lef ... --liberty A.lib ... \
+        --registers PATTERN ... --tcl OUT.tcl --summary OUT.txt
 """
 import argparse
 import gzip
 import hashlib
 import random
 import re
+import subprocess
 import sys
+from pathlib import Path
 from collections import defaultdict
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\s*\[\d+\])?|\d+'[bhd][0-9a-fA-FxXzZ]+|[(){}.,]")
@@ -181,23 +184,27 @@ class Simulation:
 
     BIASES = (0.5, 0.5, 0.5, 0.5, 0.05, 0.95, 0.01, 0.99, 0.2, 0.8, 0.002, 0.998)
     WIDTH = 64 * len(BIASES)
-    MASK = (1 << WIDTH) - 1
 
-    def __init__(self, netlist, functions):
+    def __init__(self, netlist, functions, extra=()):
+        """extra: further patterns, each a dict of input key to 0 or 1 (a key left out is 0)."""
         self.netlist = netlist
         self.functions = functions
+        self.extra = list(extra)
+        self.MASK = (1 << (self.WIDTH + len(self.extra))) - 1
         self.memo = {}
 
-    @classmethod
-    def source(cls, key):
+    def source(self, key):
         rng = random.Random(hashlib.sha1(key.encode()).digest())
         value = 0
-        for bias in cls.BIASES:
+        for bias in self.BIASES:
             word = 0
             for bit in range(64):
                 if rng.random() < bias:
                     word |= 1 << bit
             value = (value << 64) | word
+        for position, pattern in enumerate(self.extra):
+            if pattern.get(key):
+                value |= 1 << (self.WIDTH + position)
         return value
 
     def of(self, net):
@@ -246,6 +253,110 @@ class Simulation:
             self.memo[current] = eval(function, {}, values) & self.MASK
             stack.pop()
         return self.memo[net]
+
+
+class PairProof:
+    """Proves pairs of nets of two netlists equal, each pair an output of a combinational miter over the registers,
+    ports and partition pins, with ABC (fraiging, then SAT on what is left). Returns the pairs that ABC refutes or
+    leaves undecided."""
+
+    def __init__(self, functions, abc, work):
+        self.functions = functions
+        self.abc = abc
+        self.work = work
+        self.inputs = {}
+        self.lines = []
+        self.done = set()
+
+    def input_name(self, key):
+        if key not in self.inputs:
+            self.inputs[key] = f"pi{len(self.inputs)}"
+        return self.inputs[key]
+
+    def name(self, prefix, netlist, net):
+        """The BLIF name of a net, and its cone written on first use."""
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if (prefix, current) in self.done:
+                continue
+            self.done.add((prefix, current))
+            target = f"{prefix}_{current}"
+            if re.fullmatch(r"1'b[01]", current):
+                self.lines.append(f".names {target}\n{'1' if current.endswith('1') else ''}")
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None:
+                self.lines.append(f".names {self.input_name('U:' + current)} {target}\n1 1")
+                continue
+            cell, pin, index = driver
+            if cell == "<port>":
+                key = "P:" + pin
+            elif netlist.kind(cell) == "register":
+                key = f"R:{register_key(cell)}:{pin}"
+            elif netlist.kind(cell) in ("clock_gate", "macro"):
+                key = f"M:{cell}:{pin}:{index}"
+            else:
+                key = None
+            if key is not None:
+                self.lines.append(f".names {self.input_name(key)} {target}\n1 1")
+                continue
+            master, pins = netlist.cells[cell]
+            inputs = sorted(name for name in pins if netlist.directions[master].get(name) != "output")
+            function = self.functions[master][pin]
+            rows = []
+            for bits in range(1 << len(inputs)):
+                values = {name: (bits >> i) & 1 for i, name in enumerate(inputs)}
+                if eval(function, {}, values) & 1:
+                    rows.append("".join(str(values[name]) for name in inputs) + " 1")
+            nets = [pins[name][0] for name in inputs]
+            self.lines.append(f".names {' '.join(f'{prefix}_{n}' for n in nets)} {target}\n" + "\n".join(rows))
+            stack.extend(nets)
+        return f"{prefix}_{net}"
+
+    def refuted(self, pairs, first, second):
+        """pairs: list of (net of first, net of second). Returns the indexes of the pairs not proved equal."""
+        outputs = []
+        for i, (a, b) in enumerate(pairs):
+            left = self.name("a", first, a)
+            right = self.name("b", second, b)
+            self.lines.append(f".names {left} {right} po{i}\n10 1\n01 1")
+            outputs.append(f"po{i}")
+        blif = self.work / "miter.blif"
+        with open(blif, "w") as out:
+            out.write(".model miter\n")
+            out.write(".inputs " + " ".join(self.inputs.values()) + "\n")
+            out.write(".outputs " + " ".join(outputs) + "\n")
+            out.write("\n".join(self.lines) + "\n.end\n")
+        cases = self.work / "miter.cases"
+        script = (f"read_blif {blif}; strash; &get -n; &fraig -x -C 1000; &sat -a -z -C 100000; "
+                  f"&w {self.work / 'miter.rest.aig'}; &put; write_cex {cases}")
+        if cases.exists():
+            cases.unlink()
+        result = subprocess.run([self.abc, "-c", script], capture_output=True, text=True, timeout=1800)
+        (self.work / "miter.log").write_text(result.stdout + result.stderr)
+        if result.returncode != 0:
+            sys.exit(f"ABC failed on the miter, see {self.work / 'miter.log'}")
+        # Each counterexample is read back as input values; what is left unproved is the rest that ABC writes,
+        # which holds no gate once every output is proved.
+        keys = {name: key for key, name in self.inputs.items()}
+        order = list(self.inputs.values())
+        counterexamples = []
+        if cases.exists():
+            for line in cases.read_text().splitlines():
+                line = re.sub(r"#( DONE)?$", "", line.strip())
+                if line.startswith("#") or not line:
+                    continue
+                if len(line) != len(order) or set(line) - {"0", "1"}:
+                    sys.exit(f"unread counterexample line in {cases}: {line[:60]}")
+                counterexamples.append({keys[name]: int(bit) for name, bit in zip(order, line)})
+        check = subprocess.run([self.abc, "-c", f"&r {self.work / 'miter.rest.aig'}; &ps"], capture_output=True,
+                               text=True, timeout=600)
+        (self.work / "miter.rest.log").write_text(check.stdout + check.stderr)
+        match = re.search(r"and\s*=\s*(\d+)", re.sub(r"\x1b\[[0-9;]*m", "", check.stdout))
+        if not match:
+            sys.exit(f"unread ABC report in {self.work / 'miter.rest.log'}")
+        return counterexamples, int(match.group(1)) == 0
 
 
 def register_key(name):
@@ -348,6 +459,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files with the cells' functions")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--abc", default="yosys-abc", help="ABC, which proves the pairs of equal nets")
     parser.add_argument("--registers", nargs="+", required=True,
                         help="patterns (* wildcard) of the registers whose next state the change alters")
     args = parser.parse_args()
@@ -359,34 +471,14 @@ def main():
     old_sig = Signatures(old)
     new_sig = Signatures(new)
 
-    # Nets of the earlier synthesis by signature, and where the final netlist has each.
-    old_by_sig = {}
-    for net in list(old.driver):
-        old_by_sig.setdefault(old_sig.of(net), net)
-
-    # Nets of the earlier synthesis by their values over random patterns. A net of the new synthesis with the same
-    # values is taken as equal to it; the equivalence check of the patched netlist proves or refutes that.
+    # Nets of the layout's final netlist by their values over random patterns, with the same values at the same
+    # registers, ports and partition pins as the new synthesis. A net of the new synthesis with the same values is
+    # taken as equal to it; the equivalence check of the patched netlist proves or refutes that. The final netlist
+    # is read rather than the earlier synthesis, since repair there may have moved a net's function to another net
+    # (an inverter's output, say, taken behind a second inverter). A net that a port drives is left out, so that
+    # logic hangs on the port's buffer, and among equal nets the one that no buffer drives is taken, the root of
+    # its tree.
     functions = read_liberty_functions(args.liberty)
-    old_sim = Simulation(old, functions)
-    new_sim = Simulation(new, functions)
-    old_by_value = {}
-    for net in list(old.driver):
-        if old.driver[net][0] == "<port>":
-            continue
-        old_by_value.setdefault(old_sim.of(net), net)
-
-    def final_net(old_net):
-        """The final netlist's net for a net of the earlier synthesis, or None."""
-        cell, pin, index = old.driver[old_net]
-        if cell == "<port>":
-            return ("port", pin)
-        if cell not in final.cells:
-            return None
-        nets = final.cells[cell][1].get(pin)
-        if not nets:
-            return None
-        net = nets[0] if index is None else nets[len(nets) - 1 - index]
-        return ("net", net)
 
     old_sinks = sinks(old)
     new_sinks = sinks(new)
@@ -420,85 +512,111 @@ def main():
         if kind in ("macro", "clock_gate", "port"):
             sys.exit(f"a changed {kind} input ({key_cell} {pin}) is not handled by this patch")
 
-    # Copy each changed sink's cone from the new synthesis.
-    steps = []
-    copied = {}        # new-synthesis gate -> eco instance name
-    net_ref = {}       # new-synthesis net -> Tcl reference
-    counter = [0]
-    reused = set()
-    by_value = set()
+    def simulate(extra):
+        new_sim = Simulation(new, functions, extra)
+        final_sim = Simulation(final, functions, extra)
+        final_by_value = {}
+        for net, (cell, pin, index) in final.driver.items():
+            if cell == "<port>":
+                continue
+            value = final_sim.of(net)
+            buffered = final.kind(cell) == "gate" and \
+                KIND.match(final.cells[cell][0]).group(1) in ("BUF", "HB1", "HB2", "HB3", "HB4")
+            if value not in final_by_value or (final_by_value[value][1] and not buffered):
+                final_by_value[value] = (net, buffered)
+        return new_sim, final_by_value
 
-    def reference(net):
-        if net in net_ref:
-            return net_ref[net]
-        signature = new_sig.of(net)
-        if signature.startswith("C:"):
-            raise SystemExit(f"constant {net} in a copied cone is not handled")
-        driver = new.driver.get(net)
-        if driver is None:
-            raise SystemExit(f"net {net} of the new synthesis has no driver")
-        cell, pin, index = driver
-        if cell != "<port>" and new.kind(cell) == "register" and cell in new_registers:
-            ref = f"{{new_register {{{cell}}} {pin}}}"
-            net_ref[net] = ref
-            return ref
-        candidates = []
-        if signature in old_by_sig:
-            candidates.append(old_by_sig[signature])
-        value = new_sim.of(net)
-        if value in old_by_value and value not in (0, Simulation.MASK):
-            candidates.append(old_by_value[value])
-        for candidate in candidates:
-            found = final_net(candidate)
-            if found is not None:
-                kind, name = found
-                ref = f"{{{kind} {{{name}}}}}"
+    def build(new_sim, final_by_value):
+        """The patch steps, for the nets that the values pair."""
+        # Copy each changed sink's cone from the new synthesis.
+        steps = []
+        copied = {}        # new-synthesis gate -> eco instance name
+        net_ref = {}       # new-synthesis net -> Tcl reference
+        counter = [0]
+        reused = {}        # new-synthesis net -> net of the layout
+
+        def reference(net):
+            if net in net_ref:
+                return net_ref[net]
+            signature = new_sig.of(net)
+            if signature.startswith("C:"):
+                raise SystemExit(f"constant {net} in a copied cone is not handled")
+            driver = new.driver.get(net)
+            if driver is None:
+                raise SystemExit(f"net {net} of the new synthesis has no driver")
+            cell, pin, index = driver
+            if cell != "<port>" and new.kind(cell) == "register" and cell in new_registers:
+                ref = f"{{new_register {{{cell}}} {pin}}}"
                 net_ref[net] = ref
-                reused.add(ref)
-                if candidate is not candidates[0] or signature not in old_by_sig:
-                    by_value.add(net)
                 return ref
-        if cell == "<port>" or new.kind(cell) != "gate":
-            raise SystemExit(f"net {net} ({signature}) is not in the layout and is not a gate's output")
-        # Copy the gate, with a net of its own for each output.
-        counter[0] += 1
-        instance = f"eco_{counter[0]}"
-        copied[cell] = instance
-        master, pins = new.cells[cell]
-        outputs = {name: nets[0] for name, nets in pins.items() if new.directions[master].get(name) == "output"}
-        for name, output in outputs.items():
-            net_ref[output] = f"{{eco_net {instance}_{name}}}"
-        connections = []
-        for name, nets in sorted(pins.items()):
-            if name in outputs:
-                connections.append(f"{name} {net_ref[nets[0]]}")
-            else:
-                connections.append(f"{name} {reference(nets[0])}")
-        steps.append(f"eco_gate {instance} {master} {{{' '.join(connections)}}}")
-        return net_ref[net]
+            value = new_sim.of(net)
+            if value in final_by_value and value not in (0, new_sim.MASK):
+                ref = f"{{net {{{final_by_value[value][0]}}}}}"
+                net_ref[net] = ref
+                reused[net] = final_by_value[value][0]
+                return ref
+            if cell == "<port>" or new.kind(cell) != "gate":
+                raise SystemExit(f"net {net} ({signature}) is not in the layout and is not a gate's output")
+            # Copy the gate, with a net of its own for each output.
+            counter[0] += 1
+            instance = f"eco_{counter[0]}"
+            copied[cell] = instance
+            master, pins = new.cells[cell]
+            outputs = {name: nets[0] for name, nets in pins.items() if new.directions[master].get(name) == "output"}
+            for name, output in outputs.items():
+                net_ref[output] = f"{{eco_net {instance}_{name}}}"
+            connections = []
+            for name, nets in sorted(pins.items()):
+                if name in outputs:
+                    connections.append(f"{name} {net_ref[nets[0]]}")
+                else:
+                    connections.append(f"{name} {reference(nets[0])}")
+            steps.append(f"eco_gate {instance} {master} {{{' '.join(connections)}}}")
+            return net_ref[net]
 
-    sink_steps = []
-    for (kind, key_cell, pin, index), cell, net, why in changed:
-        if pin in ("CLK",):
-            continue
-        ref = reference(net)
-        if why == "new":
-            continue
-        # The final netlist's register of the same key.
-        final_cells = [c for c in final.cells if register_key(c) == key_cell and final.kind(c) == "register"]
-        if len(final_cells) != 1:
-            sys.exit(f"register {key_cell}: {len(final_cells)} cells of that name in the final netlist")
-        sink_steps.append(f"eco_sink {{{final_cells[0]}}} {pin} {ref}")
+        sink_steps = []
+        for (kind, key_cell, pin, index), cell, net, why in changed:
+            if pin in ("CLK",):
+                continue
+            ref = reference(net)
+            if why == "new":
+                continue
+            # The final netlist's register of the same key.
+            final_cells = [c for c in final.cells if register_key(c) == key_cell and final.kind(c) == "register"]
+            if len(final_cells) != 1:
+                sys.exit(f"register {key_cell}: {len(final_cells)} cells of that name in the final netlist")
+            sink_steps.append(f"eco_sink {{{final_cells[0]}}} {pin} {ref}")
 
-    register_steps = []
-    for cell in new_registers:
-        master, pins = new.cells[cell]
-        data = reference(pins["D"][0])
-        clock_signature = new_sig.of(pins["CLK"][0])
-        if not clock_signature.startswith("P:"):
-            sys.exit(f"new register {cell} is clocked by {clock_signature}, not by a clock port")
-        register_steps.append(f"eco_register {{{cell}}} {master} {pins['CLK'][0]} {data} "
-                              f"{{{' '.join(p for p in pins if p not in ('D', 'CLK'))}}}")
+        register_steps = []
+        for cell in new_registers:
+            master, pins = new.cells[cell]
+            data = reference(pins["D"][0])
+            clock_signature = new_sig.of(pins["CLK"][0])
+            if not clock_signature.startswith("P:"):
+                sys.exit(f"new register {cell} is clocked by {clock_signature}, not by a clock port")
+            register_steps.append(f"eco_register {{{cell}}} {master} {pins['CLK'][0]} {data} "
+                                  f"{{{' '.join(p for p in pins if p not in ('D', 'CLK'))}}}")
+        return register_steps, steps, sink_steps, copied, reused
+
+    # Each pair of a new net and the layout's net taken for it is proved equal by ABC. A counterexample joins the
+    # patterns, which parts the nets that it tells apart, and the patch is built again until every pair is proved.
+    proof_dir = Path(args.tcl).parent / "proof"
+    proof_dir.mkdir(parents=True, exist_ok=True)
+    extra = []
+    for round_number in range(1, 21):
+        new_sim, final_by_value = simulate(extra)
+        register_steps, steps, sink_steps, copied, reused = build(new_sim, final_by_value)
+        pairs = sorted(reused.items())
+        proof = PairProof(functions, args.abc, proof_dir)
+        counterexamples, proved = proof.refuted(pairs, new, final)
+        print(f"round {round_number}: {len(pairs)} nets of the layout taken, {len(counterexamples)} counterexamples")
+        if proved and not counterexamples:
+            break
+        if not counterexamples:
+            sys.exit(f"ABC left pairs undecided, see {proof_dir}")
+        extra.extend(counterexamples)
+    else:
+        sys.exit("pairs still refuted after 20 rounds")
 
     with open(args.tcl, "w") as out:
         out.write("# Generated by scripts/eco_patch.py: the functional patch of the layout's netlist.\n")
@@ -510,8 +628,8 @@ def main():
         out.write(f"changed sinks {len(changed)}: new {sum(1 for c in changed if c[3] == 'new')}, "
                   f"changed {sum(1 for c in changed if c[3] == 'changed')}\n")
         out.write(f"new registers {len(new_registers)}: {' '.join(new_registers)}\n")
-        out.write(f"gates copied {len(copied)}, nets of the layout reused {len(reused)}, "
-                  f"{len(by_value)} of them found by their values\n")
+        out.write(f"gates copied {len(copied)}, nets of the layout reused {len(reused)}, each proved equal by ABC "
+                  f"after {round_number} rounds and {len(extra)} counterexamples\n")
         for (kind, key_cell, pin, index), cell, net, why in changed:
             out.write(f"  {why:8s} {kind} {key_cell} {pin}{'' if index is None else f'[{index}]'}\n")
     print(open(args.summary).read(), end="")

@@ -54,6 +54,7 @@ step signoff_ocm signoff run signoff/ocm.toml $record -j $signoff_cores --out bu
 
 # OWN CHECKS
 steps="$steps unit xprop scan_sim floorplan_check barred_cells_bad_case views_compare compare_views_bad_case"
+steps="$steps frozen_except_case"
 step unit make --no-print-directory unit
 step xprop make --no-print-directory xprop
 step scan_sim make --no-print-directory scan-sim
@@ -62,6 +63,8 @@ step barred_cells_bad_case sh tests/cases/barred_cells_bad.sh
 # The partition's views after its spares, against those of release 1.1: a pin or arc that differs fails.
 step views_compare python3 scripts/compare_views.py build/ocm_bank/views build/ocm_bank/eco_views
 step compare_views_bad_case sh tests/cases/compare_views_bad.sh
+# The configuration lists as removed exactly the cells that the top's ECO removed, and a wrong list fails.
+step frozen_except_case sh tests/cases/frozen_except_bad.sh
 wait
 
 # Flat timing and the targets read the sign-off's parasitics and reports.

@@ -1,10 +1,26 @@
 include = "signoff/ocm_bank.limits.toml"
 design = "designs/ocm_bank.json"
 
+# The layout is the routed partition of release 1.1 with spare cells added by
+# an ECO. Its RTL did not change, so the synthesized netlist stays.
 [files]
 synth = "build/ocm_bank/synth/ocm_bank.v"
-def = "build/ocm_bank/final/ocm_bank.def"
-gds = "build/ocm_bank/final/ocm_bank.gds"
+def = "build/ocm_bank/eco/ocm_bank.def"
+gds = "build/ocm_bank/eco/ocm_bank.gds"
+
+# SPARE CELLS
+# Everything but the spares must be as the release left it. The router's
+# database can't be read by the sign-off's tools, so the start is its DEF.
+# base_layers is not kept, because the spares and the fill around them are
+# the base-layer change itself. The placement compares logic cells only, so
+# the fill and decap cells that made room need no entry.
+[frozen]
+start = "build/ocm_bank/final/ocm_bank.def"
+keep = ["ports", "logic", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = [
+  "spare_*",  # the added groups, each flop a new register whose clock pin is tied low
+]
+reason = "the spare groups are new cells that drive no existing net, and their flops are registers on no clock"
 
 # PORT BUDGETS
 # The specification's partition port budgets (Timing budgets, Partition ports).

@@ -19,6 +19,8 @@ if {[info exists ::env(PICTURE_HEIGHT)] && $::env(PICTURE_HEIGHT) ne ""} {
 set wires [expr {![info exists ::env(PICTURE_WIRES)] || $::env(PICTURE_WIRES)}]
 save_image -width $width \
   -display_option [list {Nets/Signal} [expr {$wires ? "true" : "false"}]] \
+  -display_option [list {Nets/Clock} [expr {$wires ? "true" : "false"}]] \
+  -display_option [list {Instances/Physical/Fill cell} [expr {$wires ? "true" : "false"}]] \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   -display_option {{Misc/Detailed view} true} \
