@@ -5,7 +5,8 @@ The plan was reviewed twice, each time by reviewers who had no part in it and
 worked from the requirements and the plan alone. They worked concrete cases
 through it and reported only faults they could show. Every row below changed
 the plan as stated, and the specification holds the result. The last column
-names the testbench run or flow step that covers the case.
+names the testbench run or flow step that covers the case. Changes made after
+the RTL freeze follow the two reviews, each with its reason.
 
 First review
 ------------
@@ -184,3 +185,30 @@ Second review
      - ``OP_SCRUB_READ`` returns all four syndromes and corrected columns on
        ``rsp_rdata``.
      - bench run scrub
+
+Changes after RTL freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - case
+     - release
+     - change, and how it is made
+     - covered by
+   * - C1
+     - The error counters, ``LAST_ERR_ADDR``, ``LAST_ERR_SYND`` and
+       ``HARD_LOG`` were cleared only by ``rst_n``, which also clears the
+       repair entries and the unrepairable flags and leaves the memory
+       closed. Software that had handled a hard fault could not tell a new
+       one from it (``HARD_LOG[31]`` stayed set), nor count events per
+       interval, without taking the memory down and restoring it.
+     - 1.2
+     - ``COMMAND`` bit 2 clears the four counters and the three logs, valid
+       bits included, in every state. An event in the cycle of the clear is
+       counted and logged after it. The partition's function and the
+       ports do not change. Made at the top as an ECO on the 1.1 layout, with its own
+       sign-off configuration.
+     - directed bench cases, TBD

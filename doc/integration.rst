@@ -619,6 +619,50 @@ synchronizes them. ``err_repair`` is a level and can be synchronized directly.
 While a bank has an uncorrectable repair entry, client requests to it are
 answered with status 3 (refused) and zero data.
 
+Error records
+~~~~~~~~~~~~~
+
+From release 1.2 software can clear the error records without a reset. A
+write of 0x4 to ``COMMAND`` (0x008) with ``wstrb[0]`` set zeroes
+``CE_COUNT``, ``UE_COUNT``, ``SOFT_COUNT``, ``HARD_COUNT``,
+``LAST_ERR_ADDR``, ``LAST_ERR_SYND`` and ``HARD_LOG``, valid bits included.
+The repair entries, ``UNREPAIRABLE``, ``STATUS``, ``CTRL`` and
+``SCRUB_INTERVAL`` keep their values. The clear acts in every state, with the
+memory open or closed and during March LR, a restore or a zero fill. It can
+be combined with the other commands: 0x5 clears and starts March LR, and 0x6
+clears and restores. Bits 0 and 1 then follow their usual rules, so a restore
+while the memory is open is still ignored while the clear acts.
+
+The clear has taken effect before the write response can be taken, so a read
+issued after the response returns the cleared value or a later one. No event
+is lost in the clear itself. An event in the ``clk`` cycle in which the clear
+takes effect is counted and logged after it. Events counted between a read
+of the records and a following clear are cleared unread, however, because no
+register is read and cleared in one access.
+
+To count events per interval:
+
+1. Write 0x4 to ``COMMAND`` and wait for the write response.
+2. At the end of the interval read ``CE_COUNT``, ``UE_COUNT``,
+   ``SOFT_COUNT`` and ``HARD_COUNT``. They hold the events since the clear.
+3. Write 0x4 again to start the next interval.
+
+Where no event may be missed, software can instead leave the counters running
+and take differences between successive reads, as long as no counter reaches
+its saturation value of 0xFFFFFFFF.
+
+To handle hard faults:
+
+1. Read ``HARD_LOG``. When bit 31 is set, it gives the bank, row group and
+   physical column of the last hard fault. Read the counters and the
+   last-error registers too if they are needed, because the clear also
+   zeroes them.
+2. Act on the fault, for example by recording it for the next March LR run.
+3. Write 0x4 to ``COMMAND`` and wait for the write response.
+4. From then on ``HARD_LOG[31]`` set means a new hard fault, found after the
+   clear. A fault found between steps 1 and 3 is cleared unread, and if it
+   persists the next scrub pass finds it again.
+
 Power
 -----
 

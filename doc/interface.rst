@@ -148,7 +148,8 @@ offset          name                access  contents
 ==============  ==================  ======  =========================================
 0x000           CTRL                RW      scrub enable
 0x004           SCRUB_INTERVAL      RW      cycles between scrub reads
-0x008           COMMAND             WO      BIST start, restore
+0x008           COMMAND             WO      BIST start, restore, clear of the error
+                                            records
 0x00C           STATUS              RO      state of the memory
 0x010           CE_COUNT            RO      corrected events
 0x014           UE_COUNT            RO      uncorrectable events
@@ -165,7 +166,7 @@ offset          name                access  contents
 All other offsets are unmapped. Unlisted bits read as 0. CTRL and
 SCRUB_INTERVAL live in the ``aclk`` domain and are reset by ``aresetn``. The
 counters, logs, flags and entries live in the ``clk`` domain and are reset by
-``rst_n``.
+``rst_n``. ``COMMAND`` bit 2 also clears the counters and logs.
 
 CTRL, SCRUB_INTERVAL and COMMAND
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -178,12 +179,29 @@ SCRUB_INTERVAL     [15:0]   0x400  ``clk`` cycles between scrub reads, values be
                                    as 16
 COMMAND            [0]      none   write 1 to start March LR
 COMMAND            [1]      none   write 1 to restore
+COMMAND            [2]      none   write 1 to clear the error records
 =================  =======  =====  =========================================================
 
 COMMAND reads as 0. A write acts only when ``wstrb[0]`` is set, and at most once.
-A command is ignored while a March LR test, a restore or a zero fill runs. A
-restore is ignored while the memory is open. When both bits are written as 1,
-only March LR starts.
+A March LR or restore command is ignored while a March LR test, a restore or a
+zero fill runs. A restore is ignored while the memory is open. When bits 0 and
+1 are both written as 1, only March LR starts.
+
+Bit 2 clears ``CE_COUNT``, ``UE_COUNT``, ``SOFT_COUNT``, ``HARD_COUNT``,
+``LAST_ERR_ADDR``, ``LAST_ERR_SYND`` and ``HARD_LOG`` to zero, valid bits
+included. It leaves ``REPAIR_ENTRY``, ``UNREPAIRABLE``, ``STATUS``, ``CTRL``
+and ``SCRUB_INTERVAL`` as they are. The clear acts in every state, with the
+memory open or closed and while a March LR test, a restore or a zero fill
+runs. Written together with bit 0 or bit 1, it acts as well, and those bits
+follow their own rules. An event in the ``clk`` cycle in which the clear takes
+effect is counted and logged after the clear, so a counter then holds the
+events of that cycle and a log holds that event.
+
+The write's ``aclk`` edge raises the clear for one ``aclk`` cycle, and the
+records are cleared at the ``clk`` edge one ``clk`` cycle later. ``bvalid``
+rises at the same ``aclk`` edge, so the first ``aclk`` edge at which the
+response can be taken comes after the clear. A read issued after the response
+has been taken returns the cleared value or a later one.
 
 STATUS
 ~~~~~~
@@ -193,8 +211,8 @@ bit    meaning
 =====  ======================================================================
 0      memory open
 1      March LR running
-2      March LR done. Set when a test completes, cleared by the next command
-       that is acted on and by ``rst_n``
+2      March LR done. Set when a test completes, cleared by the next March LR
+       or restore command that is acted on and by ``rst_n``
 3      restore or zero fill running
 4      some row group is flagged unrepairable
 5      some repair entry is uncorrectable
@@ -213,13 +231,15 @@ register        bits     meaning
 LAST_ERR_ADDR   [11:0]   word address
 LAST_ERR_ADDR   [12]     source: 0 client, 1 scrubber
 LAST_ERR_ADDR   [13]     1 uncorrectable event, 0 corrected event
-LAST_ERR_ADDR   [31]     valid, set by the first event after ``rst_n``
+LAST_ERR_ADDR   [31]     valid, set by the first event after ``rst_n`` or a
+                         clear
 LAST_ERR_SYND   [1:0]    first failing codeword
 LAST_ERR_SYND   [15:8]   syndrome of that codeword
 HARD_LOG        [1:0]    bank
 HARD_LOG        [3:2]    row group
 HARD_LOG        [12:4]   physical column (0 to 289)
 HARD_LOG        [31]     valid, set by the first hard fault after ``rst_n``
+                         or a clear
 UNREPAIRABLE    [4b+g]   row group g of bank b is flagged unrepairable
 ==============  =======  ==================================================
 
@@ -474,10 +494,21 @@ Commands and configuration
      - Cannot meet, because the memory is closed while they run.
    * - Restore while the memory is open
      - Ignored.
-   * - A command while March LR, a restore or a zero fill runs
+   * - A March LR or restore command while March LR, a restore or a zero
+       fill runs
      - Ignored. The running operation completes.
-   * - One write sets both command bits
+   * - One write sets bits 0 and 1
      - March LR starts and the restore is ignored.
+   * - Clear (bit 2) while March LR, a restore or a zero fill runs, or with
+       the memory closed
+     - The records are cleared. The running operation is not affected.
+   * - One write sets bit 2 with bit 0 or bit 1
+     - The records are cleared, and bits 0 and 1 act or are ignored by their
+       own rules.
+   * - Clear and an event in the ``clk`` cycle in which the clear takes
+       effect
+     - The event is counted and logged after the clear. The counter holds
+       that cycle's events and the log holds that event.
    * - REPAIR_ENTRY write while the memory is open or a command runs
      - SLVERR. The entry does not change.
    * - REPAIR_ENTRY read while the memory is open
@@ -493,6 +524,8 @@ Commands and configuration
        value otherwise.
    * - Read of a counter or log while an event is counted
      - Returns the value before or after that event.
+   * - Read of a counter or log after the response of a clear has been taken
+     - Returns the cleared value or a later one.
    * - COMMAND write while the ``clk`` domain is in reset
      - Cannot happen. The ready outputs are low.
 

@@ -23,8 +23,8 @@ ties                           10
 placed cells                   37,342
 =============================  ======
 
-We traced every repair buffer through buffers and inverters to the cell that
-drives its tree and to the cells its tree feeds, and put the tree in a net
+Every repair buffer was traced through buffers and inverters to the cell that
+drives its tree and to the cells its tree feeds, and the tree was put in a net
 group:
 
 * far-pair requests: the tree ends on a request pin (``req_*``) of u_bank2
@@ -139,7 +139,7 @@ spacing, um  hops
 100 and up   2,037
 ===========  ====
 
-We set these against the platform's wire RC and an estimate of the best
+These were set against the platform's wire RC and an estimate of the best
 spacing. For a repeater of drive resistance R and input capacitance C, with
 intrinsic delay t, the Elmore delay per um of a repeated wire is least at
 L = sqrt(2 (R C + t) / (r c)). For the LVT inverters at SS the library gives
@@ -237,19 +237,21 @@ switching, that is the spine wires they drive.
 Commands
 ~~~~~~~~
 
-With ``B=/var/cache/platinum-ocm/rel101-build`` and
-``P=/opt/orfs/flow/platforms/asap7``:
+With ``B`` the ``build/`` folder of the run's checkout, as the make files
+define it (``BUILD_DIR`` of a level is ``$B/LEVEL``), and ``P`` the flow's
+platform folder, ``$FLOW_HOME/platforms/asap7`` with ``FLOW_HOME`` as the
+flow's make include sets it:
 
 .. code-block:: sh
 
    # clock arrival of the request registers (FF, flow SPEF, propagated clocks)
-   make -f tools/flow.mk LEVEL=ocm hold-arrival
+   make -f tools/flow.mk LEVEL=ocm hold-arrival HOLD_BUILD=$B/ocm
 
    # classes, groups and positions, layers, spacing, hold buffers, arrivals
    python3 scripts/repair_census.py $B/ocm/final/ocm.def \
      --lef $P/lef/asap7_tech_1x_201209.lef --lef $P/lef/asap7sc7p5t_28_L_1x_220121a.lef \
      --lef $P/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $B/ocm_bank/views/ocm_bank.lef \
-     --rc $P/setRC.tcl --arrivals hold_arrival.tsv --output repair_census.txt
+     --rc $P/setRC.tcl --arrivals $B/ocm/hold_arrival.tsv --output repair_census.txt
 
    # power by class
    python3 scripts/power_classes.py $B/signoff/ocm/power/instances.tsv \
@@ -296,9 +298,9 @@ from one machine and one script.
 Spine wires
 ~~~~~~~~~~~
 
-We first gave the spine nets layers by query: every net between the band and
-a partition pin, followed through its repeaters, took M6 and M7 to the far
-pair and M4 and M5 to the near pair. The repair after placement did not
+The first attempt gave the spine nets layers by query: every net between the
+band and a partition pin, followed through its repeaters, took M6 and M7 to
+the far pair and M4 and M5 to the near pair. The repair after placement did not
 change (top-a1, 33,106 cells), because its estimate priced every wire at the
 platform's average layer whatever the net's layers were. Pricing the wires
 by the extraction rules, which follow a net's layers, gave 33,014 (top-a2).
@@ -432,7 +434,7 @@ In release 1.1 the hold buffers fell from 3,469 to 1,475, and those on the
 request paths from 1,895 to 426, with the clock and the budgets unchanged.
 The release flow places without timing mode, so its request registers stand
 as far from their pins as before (111 to 327 um, median 218), and its wires
-carry other repeaters. We did not separate the share of each cause. On the
+carry other repeaters. The share of each cause was not separated. On the
 request registers (flow SPEF, propagated clocks, from the clock-arrival
 measurement at each corner):
 
@@ -645,7 +647,7 @@ As for 1.0.1 above, with ``B`` the build of each run, and in addition:
 .. code-block:: sh
 
    # request registers at SS (setup) beside the FF table (hold)
-   make -f tools/flow.mk LEVEL=ocm hold-arrival HOLD_CORNER=slow
+   make -f tools/flow.mk LEVEL=ocm hold-arrival HOLD_BUILD=$B/ocm HOLD_CORNER=slow
 
    # guide usage at global route, with the router's overflow markers if any
    python3 scripts/congestion_map.py $B/ocm/pnr/results/asap7/ocm/base/route.guide \

@@ -50,6 +50,8 @@ echo "== $cores cores: $function_cores for the function group, $flow_threads for
   step bench_ocm_bank signoff run signoff/ocm_bank.toml --only lock,design,bench,coverage,mutants -j $function_cores --out build/signoff/ci.ocm_bank
   step unit make --no-print-directory unit
   step unit_mutants_case sh tests/cases/bench_mutants_bad.sh unit
+  # The top-level bench on the bad copies of the top's RTL, those of the error-record clear among them.
+  step top_mutants_case sh tests/cases/bench_mutants_bad.sh top
   step xprop make --no-print-directory xprop
   step congestion_map_bad_case sh tests/cases/congestion_map_bad.sh
 ) &
