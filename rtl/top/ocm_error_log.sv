@@ -69,7 +69,10 @@ module ocm_error_log
   assign clear = clear_command && !clear_previous;
 
   // COUNTERS
-  // The event sums are registered ahead of the 32-bit adders. A clear selects the events of its cycle after the
+  // The event sums are registered ahead of the 32-bit adders. A clear keeps the events at this module's inputs in
+  // its own cycle, as the logs below do: the corrected and uncorrectable events of that cycle reach their counters a
+  // cycle later, through the sums, so the sums held in the clear cycle, which the logs saw a cycle before, are
+  // dropped with the counts; the scrubber's soft and hard counts of that cycle are kept. The clear selects after the
   // adders, since the command arrives from aclk late in the cycle.
   logic [2:0] ce_events;
   logic [2:0] ue_events;
@@ -91,8 +94,8 @@ module ocm_error_log
       soft_count <= '0;
       hard_count <= '0;
     end else begin
-      ce_count   <= clear ? 32'(ce_events) : saturating_add(ce_count, ce_events);
-      ue_count   <= clear ? 32'(ue_events) : saturating_add(ue_count, ue_events);
+      ce_count   <= clear ? '0 : saturating_add(ce_count, ce_events);
+      ue_count   <= clear ? '0 : saturating_add(ue_count, ue_events);
       soft_count <= clear ? 32'(soft_add) : saturating_add(soft_count, soft_add);
       hard_count <= clear ? 32'(hard_add) : saturating_add(hard_count, hard_add);
     end
