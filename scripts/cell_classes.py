@@ -12,6 +12,8 @@ RULES = [
     ("filler and decap", None, r"^(FILLER|DECAP)"),
     ("tap and endcap", None, r"^TAPCELL"),
     ("macro", None, r"^(fakeram|ocm_bank)"),
+    ("spare cell", r"^spare_", None),
+    ("ECO patch gate", r"^eco_\d", None),
     ("hold buffer", r"^hold\d", None),
     ("clock tree", r"^(clkbuf|clkload|sram_clkbuf|delaybuf|cts)", None),
     ("port buffer", r"^(input|output)\d", None),

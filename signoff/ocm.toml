@@ -145,6 +145,9 @@ except = [
   "spare_*",
   # The gates of the old cones of the changed registers, which the patch leaves driving nothing, are removed.
   # BEGIN cells removed by the ECO, written by scripts/frozen_except.py
+  "_23815_",
+  "_23840_",
+  "_24318_",
   "_24328_",
   "_24329_",
   "_24336_",
@@ -223,7 +226,6 @@ except = [
   "_24443_",
   "_24444_",
   "_24445_",
-  "_24447_",
   "_24449_",
   "_24462_",
   "_24464_",
@@ -257,6 +259,7 @@ except = [
   "_24505_",
   "_24506_",
   "_24507_",
+  "_24508_",
   "_24509_",
   "_24510_",
   "_24511_",
@@ -264,23 +267,21 @@ except = [
   "_24513_",
   "_24516_",
   "_24518_",
-  "_24519_",
-  "_24520_",
   "_24521_",
   "_24522_",
   "_24523_",
-  "_24524_",
   "_24525_",
   "_24526_",
   "_24527_",
-  "_24529_",
   "_24544_",
   "_24562_",
+  "_24563_",
+  "_24564_",
   "_24565_",
   "_24566_",
   "_24567_",
-  "_24568_",
   "_24569_",
+  "_24570_",
   "_24571_",
   "_24573_",
   "_24574_",
@@ -317,13 +318,12 @@ except = [
   "_24621_",
   "_24622_",
   "_24623_",
+  "_24625_",
   "_24626_",
   "_24627_",
   "_24628_",
   "_24629_",
   "_24630_",
-  "_24632_",
-  "_24646_",
   "_24662_",
   "_24664_",
   "_24665_",
@@ -347,26 +347,28 @@ except = [
   "_24695_",
   "_24700_",
   "_24702_",
+  "_24705_",
+  "_24706_",
   "_24707_",
+  "_24708_",
   "_24709_",
   "_24710_",
   "_24711_",
   "_24712_",
-  "_24715_",
   "_24716_",
   "_24717_",
   "_24719_",
   "_24721_",
-  "_24724_",
   "_24725_",
   "_24726_",
   "_24727_",
+  "_24728_",
   "_24729_",
+  "_24730_",
   "_24734_",
   "_24735_",
   "_24737_",
   "_24766_",
-  "_24767_",
   "_24769_",
   "_24770_",
   "_24771_",

@@ -9,5 +9,6 @@ ECO_SCAN_FLOP = SDFHx1_ASAP7_75t_L
 # Around the error log the rows and tracks are full: the new cells are spread by a global placement of theirs alone.
 # At the cells' own targets the incremental route overflowed by 1,496 tracks; spread at 0.6, by 190.
 ECO_PLACE_DENSITY = 0.6
-ECO_SETUP_MARGIN = 0.02
-ECO_HOLD_MARGIN = 0.02
+# The repair of the new cells aims past zero by these margins, in ps (the libraries' unit), for what routing adds.
+ECO_SETUP_MARGIN = 30
+ECO_HOLD_MARGIN = 10

@@ -10,6 +10,7 @@ namespace eval eco {
   variable released {}      ;# nets that lost a load to the patch
   variable removed {}       ;# names of the swept instances
   variable removed_nets 0
+  variable sinks {}         ;# registers whose inputs the patch moved
 }
 
 proc eco::block {} {
@@ -111,6 +112,7 @@ proc eco_sink {name pin reference} {
   set old [$iterm getNet]
   $iterm disconnect
   $iterm connect [eco::net $reference]
+  lappend eco::sinks [$inst getName]
   if {$old ne "NULL"} {
     lappend eco::released $old
   }
@@ -406,6 +408,27 @@ proc eco_repair {} {
   estimate_parasitics -global_routing
   puts [format "eco: before repair, setup %.1f ps, hold %.1f ps" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  # Repair goes by the worst end, and ends that the patch did not touch may not change, so during the repair every
+  # end but the patch's registers is set false in this session (the written constraints are the level's own).
+  set patched [dict create]
+  foreach name [concat $eco::sinks [lmap entry $eco::registers { [lindex $entry 0] getName }]] {
+    dict set patched $name 1
+  }
+  set others {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $patched [$inst getName]]} continue
+    if {[$master isSequential] || [$master isBlock]} {
+      lappend others [$inst getName]
+    }
+  }
+  set other_ends [get_pins -of_objects [get_cells $others] -filter "direction == input"]
+  set_false_path -to $other_ends
+  set_false_path -to [all_outputs]
+  puts [format "eco: repair on the %d patched registers; %d other ends set aside" [dict size $patched] \
+    [llength $other_ends]]
+  puts [format "eco: patched ends before repair, setup %.1f ps, hold %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
@@ -413,6 +436,10 @@ proc eco_repair {} {
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
+  puts [format "eco: patched ends after repair, setup %.1f ps, hold %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  unset_path_exceptions -to $other_ends
+  unset_path_exceptions -to [all_outputs]
   puts [format "eco: after repair, setup %.1f ps, hold %.1f ps" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
   report_checks -path_delay max -through [get_pins -of_objects [get_cells eco_*]] -fields {fanout cap slew} -digits 1
