@@ -193,8 +193,17 @@ module ocm_bank (
 
   assign sram_wdata = (b_bist_write && !wb_valid) ? {290{b_wdata[0]}} : write_physical;
 
-  // The crossbar keeps the write-back slot free. The check waits for a known reset, since the reset copy is X at power-up.
-  write_back_slot_free: assert property (@(posedge clk) disable iff (pipe_rst_n !== 1'b1)
+  // The crossbar keeps the write-back slot free. The check waits for a reset that has been seen, since the state is X
+  // at power-up in four-state simulation and random in two-state simulation, where the reset copy may start at 1.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (pipe_rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
+  write_back_slot_free: assert property (@(posedge clk) disable iff (pipe_rst_n !== 1'b1 || !reset_seen)
                                          !(wb_valid && (b_sram_read || b_full_write || b_bist_write)));
 
   // ROW GROUPS
