@@ -19,6 +19,7 @@ unit:
 	$(call unit_sim,tests/unit/ocm_entry_tb.sv,ocm_entry_tb,$(ENTRY_FILES))
 	$(call unit_sim,tests/unit/ocm_refuse_tb.sv,ocm_refuse_tb,$(REFUSE_FILES),--timescale 1ns/1ps)
 	$(call unit_sim,tests/unit/ocm_bank_tb.sv,ocm_bank_tb,$(BANK_FILES),--timescale 1ns/1ps)
+	$(call unit_sim,tests/unit/ocm_error_log_tb.sv,ocm_error_log_tb,$(RTL)/ocm_pkg.sv $(RTL)/top/ocm_error_log.sv)
 
 # RTL may name a changed copy, as tests/cases/bench_mutants_bad.sh does.
 RTL ?= rtl

@@ -32,6 +32,17 @@ mutate order_engine top/ocm_order.sv 'if (!head_next_valid[h] || head_load[h])' 
 mutate restore_edge top/ocm_sequencer.sv 'restore_command && !restore_previous' \
   'restore_command && restore_previous'
 mutate scrub_due top/ocm_scrubber.sv '!(start && scrub_accept)' '!start'
+mutate clear_strobe top/ocm_axil_regs.sv '                COMMAND: begin' \
+  '                COMMAND: begin
+                  clear_command <= s_axil_wdata[2];'
+mutate clear_edge top/ocm_error_log.sv 'clear_command && !clear_previous' 'clear_command && clear_previous'
+mutate clear_drops_event top/ocm_error_log.sv 'ce_events <= ones(event_ce);' "ce_events <= clear ? '0 : ones(event_ce);"
+mutate clear_keeps_sums top/ocm_error_log.sv "ce_count   <= clear ? '0" "ce_count   <= clear ? 32'(ce_events)"
+mutate clear_soft_count top/ocm_error_log.sv "soft_count <= clear ? 32'(soft_add)" "soft_count <= clear ? '0"
+mutate clear_drops_hard top/ocm_error_log.sv 'if (hard_found) begin' 'if (hard_found && !clear) begin'
+mutate hard_log_valid top/ocm_error_log.sv "end else if (clear) begin
+        hard_valid      <= 1'b0;" "end else if (clear) begin
+        hard_valid      <= hard_valid;"
 
 # UNIT BENCHES
 # expect_unit COPY BENCH: the unit benches on the copy, and BENCH must be the one that fails.
@@ -72,14 +83,22 @@ case $which in
   unit|all)
     expect_unit entry_flip ocm_entry_tb
     expect_unit bank_rsp_valid ocm_bank_tb
-    expect_unit bank_response_reset ocm_bank_tb ;;
+    expect_unit bank_response_reset ocm_bank_tb
+    expect_unit clear_soft_count ocm_error_log_tb
+    expect_unit clear_drops_hard ocm_error_log_tb ;;
 esac
 case $which in
   top|all)
     expect_run order_engine merge
     expect_run bank_response_reset reset_clk
     expect_run restore_edge reset_clk
-    expect_run scrub_due scrub ;;
+    expect_run scrub_due scrub
+    expect_run clear_strobe ecc
+    expect_run clear_edge ecc
+    expect_run clear_drops_event ecc
+    expect_run clear_keeps_sums ecc
+    expect_run clear_soft_count scrub
+    expect_run hard_log_valid scrub ;;
 esac
 
 [ $missed = 0 ] || { echo "bench_mutants_bad: $missed bad copies passed"; exit 1; }
