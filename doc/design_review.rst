@@ -211,4 +211,5 @@ Changes after RTL freeze
        counted and logged after it. The partition's function and the
        ports do not change. Made at the top as an ECO on the 1.1 layout, with its own
        sign-off configuration.
-     - directed bench cases, TBD
+     - directed cases of the runs ecc, scrub, march and regs, random
+       clears, and the error log's unit bench (specification, "Testbench")

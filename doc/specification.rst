@@ -538,9 +538,9 @@ place. When ``contents_valid`` is clear the restore first writes zeros with
 (1,024 cycles). The zero row is a valid codeword whatever the steering, so the
 memory then reads as zeros.
 
-A restore command while the memory is open is ignored. A command of either
-kind while a March LR test, a restore or a zero fill runs is ignored. When one
-write to ``COMMAND`` sets both bits, only the March LR test starts.
+A restore command while the memory is open is ignored. A March LR or restore
+command while a March LR test, a restore or a zero fill runs is ignored. When
+one write to ``COMMAND`` sets bits 0 and 1, only the March LR test starts.
 
 Scrubber
 --------
@@ -586,11 +586,33 @@ Client reads and merge writes are counted from their bank responses. A
 response with an uncorrectable codeword is one uncorrectable event, otherwise
 one with a corrected codeword is one corrected event. A merge write reports
 what its read found, also for a codeword that its bytes then replaced.
-Refused requests are not counted. The counters saturate, count every event
-also when several arrive in one cycle, and are cleared only by ``rst_n``. Every
-event overwrites the last-error registers, and ``err_ce`` or ``err_ue`` is high
-for one cycle after each cycle with at least one event of its kind. The
-register fields are given in the interface document.
+Refused requests are not counted. The counters saturate and count every event
+also when several arrive in one cycle. Every event overwrites the last-error
+registers, and ``err_ce`` or ``err_ue`` is high for one cycle after each cycle
+with at least one event of its kind. The register fields are given in the
+interface document.
+
+The four counters, the last-error registers and ``HARD_LOG`` are cleared by
+``rst_n`` and by a write of 1 to ``COMMAND`` bit 2. The clear sets every field
+of them to zero, valid bits included, and leaves the repair entries, the
+unrepairable flags, ``STATUS`` and the ``aclk`` registers alone. Software can
+therefore count events per interval and tell a new hard fault from one it has
+handled while the memory stays open. The clear acts in every state,
+during March LR, a restore or a zero fill, with the memory open or closed,
+and in the same write as a March LR or restore command.
+
+The clear crosses as a command pulse one ``aclk`` cycle long, like the other
+commands. The ``clk`` side acts on its rising edge only, so the records are
+cleared at the ``clk`` edge one ``clk`` cycle after the write's ``aclk`` edge.
+The edge detector's previous value resets to 1, as for the BIST and restore
+commands, so that a pulse still high when ``rst_n`` ends is not taken.
+
+No event is lost. An event in the cycle in which the clear takes effect is
+counted and logged after the clear, so a counter then holds the events of that
+cycle and a log holds that event.
+``bvalid`` rises at the write's ``aclk`` edge, so the response cannot be taken
+before the clear, and a read that follows it returns the cleared value or a
+later one.
 
 Floorplan
 ---------
@@ -699,6 +721,65 @@ of the sign-off analysis, so the budgets are 3.5 mV in the partition and
 block 184 mW (263 mA), with the cells' own power from the workload on top.
 The SS timing at 0.63 V does not include the drop.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for later metal-only changes. They stand in
+groups, and a group holds one of each of these cells:
+
+=========  ==========  ===================================================
+cell       threshold   use
+=========  ==========  ===================================================
+NAND2x1    regular
+NOR2x1     regular
+INVx1      regular     also the select inverter of the mux below
+AOI21x1    regular
+OAI21x1    regular
+AO22x1     regular     2:1 mux with the inverter, because the library has
+                       no mux cell
+BUFx2      regular
+SDFHx1     low         the level's scan flop
+TIELOx1    low         ties every input of the group
+=========  ==========  ===================================================
+
+Every input of a group is tied low by its tie cell, the flop's clock, data,
+scan input and scan enable included, and every output is left open. The
+groups stand on a regular grid over each level's standard-cell rows, so that
+every logic cell has a group within about 50 um. They add about 1% to each
+level's placed cells.
+
+==============  =================  ======  ===========  ==============  ==========
+level           grid pitch (um)    groups  spare cells  share of cells  reach (um)
+==============  =================  ======  ===========  ==============  ==========
+``ocm_bank``    43.2 x 31.4        22      198          0.9%            26.5
+``ocm``         30 x 50            36      324          1.0%            29.4
+==============  =================  ======  ===========  ==============  ==========
+
+The grid starts 10 um inside the rows. In the partition it has 2 columns and
+11 lines, and the groups whose points fall on the large SRAMs move to the
+nearest free row sites (at most 31.5 um). At the top it has 8 columns and 15
+lines; the points on a partition are left out, which leaves 8 groups in the
+south band and 2 columns of 14 in the spine. The share is of the level's
+placed cells in release 1.1 (22,294 and 32,883), and the reach is the
+farthest any row site lies from a group.
+
+The spare flop is on no scan chain and no clock tree, so the chain lengths
+and the tree are those of the design. Spare cells carry ``dont_touch``, so
+that later repairs and ECOs keep them.
+
+A metal-only change that uses a group cuts the tie net at each input it
+uses. A spare flop gets its clock pin connected to the nearest leaf clock net
+of its domain. If it must be scanned, it is spliced into the nearest segment
+of a chain of that domain. The flop's only output is QN, so the splice
+inverts the rest of that chain, and the polarity that the scan shift
+simulation expects changes with it.
+
+The partition's spares are inserted as an ECO on its routed 1.1 layout, whose
+cells and wires stay as they are. The sign-off's frozen-layout check compares
+the result with that layout, and the partition's abstract and timing views
+are built again and compared with those of 1.1. The top's spares go in with
+the top's ECO of release 1.2 (see "RTL freeze").
+
 Timing budgets
 --------------
 
@@ -798,10 +879,13 @@ and their shift paths need no hold buffers. A chain of 1,000 flops loads in
 Sizes
 -----
 
-We planned about 20,000 placed cells per partition and 17,000 at the top,
-about 97,000 in all besides the 48 macros. The release-1.1 build (runs
-bank-r11 and top-r25, counted by scripts/cell_classes.py from the final DEFs,
-without fillers, decaps, taps and macros) gives:
+The plan is about 20,000 placed cells per partition and 17,000 at the top,
+about 97,000 in all besides the 48 macros. The sign-off's limits give 40,000
+synthesized cells for the partition and 34,000 for the top: these are
+ceilings at twice the planned estimate, because synthesis settings alone move
+the count by about half. Both levels lie under them. The release-1.1 build
+(runs bank-r11 and top-r25, counted by scripts/cell_classes.py from the final
+DEFs, without fillers, decaps, taps and macros) gives:
 
 ============================  ============  ============
 class                         ``ocm_bank``  ``ocm``
@@ -847,6 +931,30 @@ Release 1.1 took the top from 37,342 placed cells and 5,087 um2 of cells to
 release, 30,000 cells and 4,324 um2, were missed. The flops and clock gates
 alone are 2,205 um2 of the top, and the wire that the spine and the client
 ports must carry sets the repeaters.
+
+Release 1.2 adds to the 1.1 layouts only what its ECOs bring (run record
+"Release 1.2"), by class from the final DEFs of its build:
+
+============================  ============  ==========  ==========  ==========
+class                         ``ocm_bank``  ``ocm`` 1.1 ``ocm`` 1.2 difference
+============================  ============  ==========  ==========  ==========
+spare cells                   198           0           324         +324
+ECO patch gates               0             0           362         +362
+flops and clock gates         2,832         6,019       6,021       +2
+logic                         14,136        13,874      13,579      -295
+hold buffers                  1,800         1,475       1,473       -2
+setup repair buffers          2,710         3,983       4,019       +36
+slew and wire repair buffers  20            1,693       1,695       +2
+placed cells                  22,492        32,883      33,312      +429
+cell area (um2)               2,972.09      4,672.07    4,719.03    +46.96
+============================  ============  ==========  ==========  ==========
+
+The partition gains its 198 spare cells (23.42 um2) and nothing else. At the
+top the patch adds 362 gates (37.30 um2), 2 registers and the buffers of its
+own repair, and its sweep removes the 312 cells of the old cones that drove
+nothing after it (logic, with the repair and hold buffers on those cones);
+the table gives the net change by class. The 324 spare cells take
+38.32 um2. The 1.1 classes not listed are unchanged.
 
 ``MERGE_ENTRIES`` stays at 2. Each further entry adds about 290 flops and their
 muxes to every partition, so 2 is the count nearest the partition's plan. At
@@ -931,6 +1039,22 @@ reset_clk   ``rst_n`` alone in mid-traffic, restore, pending config transfer
 reset_axi   ``aresetn`` alone in mid-traffic, pending config transfer
 ==========  ================================================================
 
+The clear of the error records (COMMAND bit 2) is checked at the end of five
+runs. ``ecc`` clears with no traffic and reads every record right after the
+write's response, checks that writes without byte 0 or without bit 2 change
+nothing, and moves a client read of a corrected and of an uncorrectable word
+across the clear. ``scrub`` moves the clear across scrub reads of both kinds,
+and has HARD_LOG set by a hard fault, cleared, and set again by the next one.
+``march`` clears with the memory open, during March LR together with bits 0
+and 1, after the test, and in the write that starts it. ``regs`` clears
+together with a restore to an open memory, with the memory closed, and during
+a zero fill. ``random`` sends clears among random traffic to faulty words.
+The reference model predicts every counter and log exactly across the
+clears: an event that reaches the error log in the cycle in which the clear
+takes effect, or later, is counted and logged after it. The error log's own
+unit bench (tests/unit/ocm_error_log_tb.sv) saturates a counter and clears
+it, which the top's ports cannot reach.
+
 The workload prints ``FIGURE throughput_gbps``, ``FIGURE
 read_latency_max_cycles``, ``FIGURE read_latency_min_cycles`` and one latency
 line for each bank. Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has
@@ -1014,3 +1138,12 @@ level           outline (um)         area (um2)
 
 A later change to the RTL needs a reason from a report, a review or a failing
 test, and is made as an ECO with its own sign-off configuration.
+
+Release 1.2 makes the first change under this rule. ``COMMAND`` bit 2 clears
+the error counters and logs (see "Errors and counters"), because until then
+only ``rst_n`` cleared them, and ``rst_n`` also clears the repair entries and
+the unrepairable flags and leaves the memory closed. The reason is recorded in
+the document "Design review", section "Changes after RTL freeze". The
+partition's function does not change and no port is added. The change is made
+at the top as an ECO on the 1.1 layout, with its own sign-off configuration,
+and both levels take spare cells (see "Spare cells").

@@ -1,0 +1,163 @@
+Release 1.2: clear by command and spare cells, as ECOs
+======================================================
+
+Release 1.2 changes the RTL once: ``COMMAND`` bit 2 clears the event
+counters, ``LAST_ERR_ADDR``, ``LAST_ERR_SYND`` and ``HARD_LOG`` (specification,
+"Errors and counters"). The change is made as an ECO on the routed top of
+release 1.1, and both levels get spare cells. Neither level is synthesized,
+placed or routed again: the flow builds the 1.1 layouts from committed files
+(the top from the 1.1 text of its three changed files, kept in
+``rtl/release_1.1``), and the ECO stages run on them in flow variants of their
+own::
+
+    make -f tools/flow.mk LEVEL=ocm_bank final views
+    make -f tools/partition_eco.mk spares eco-views
+    make -f tools/top_eco.mk eco
+
+The results lie in ``build/ocm_bank/eco``, ``build/ocm_bank/eco_views`` and
+``build/ocm/eco``; the top's patch and its proof in ``build/ocm/eco_patch``.
+The rebuilt 1.1 top's final DEF and netlist were compared with those of the
+1.1 build and are the same byte for byte, so the ECO starts from the signed-off
+layout.
+
+Partition: spare cells (bank-s1)
+--------------------------------
+
+``partition_spares.tcl`` reads the routed 1.1 partition and places 22 groups
+of 9 cells on a grid of 43.2 by 31.4 um (specification, "Spare cells"). Fill
+and decap cells under a group give way (98 removed, 61 placed again around the
+groups), every other cell is locked while the groups are legalized, and only
+the 22 tie nets are routed, incrementally. The router moved 7 existing nets
+aside. The stage takes about 25 s.
+
+=========================  ==============  ==============
+figure (sign-off)          release 1.1     with spares
+=========================  ==============  ==============
+placed cells               22,294          22,492
+cell area (um2)            2,948.67        2,972.09
+wire length (um)           407,204.5       407,295.2
+setup at SS (ns)           0.030082        0.030083
+hold at FF (ns)            0.014053        0.014053
+=========================  ==============  ==============
+
+The frozen check, started from the 1.1 DEF, keeps ports, logic, netlist,
+clock tree, placement, pins, pin order and outline with the groups
+(``spare_*``) excepted, and gives cells added 198, removed 0, resized 0,
+moved 0 and nets rerouted 29 (22 tie nets, 7 moved aside). ``base_layers``
+cannot hold, since the groups and the fill around them are the base-layer
+change itself. The tied spare flops needed no entry in any other check.
+
+The partition's views, built again from the ECO layout, against those of
+1.1 (``scripts/compare_views.py``)::
+
+    compare_views: LEF, 592 pins and 12 obstruction layers
+    compare_views: fast|slow|typical, 590 pins, 1182 arcs and 3484 tables (each)
+    compare_views: 0 pin, 0 outline, 0 arc, 0 obstruction and 127 value differences
+    compare_views: same pins and arcs
+
+The abstract is the same byte for byte. The 127 value differences are table
+entries that moved by 0.01 ps, one ``min_period`` by 0.00012 ns and the cell
+area (15,418.1 to 15,441.6 um2).
+
+Top: the functional patch
+-------------------------
+
+``scripts/eco_patch.py`` reads the synthesis of the 1.1 RTL, the synthesis of
+the RTL of now and the 1.1 top's final netlist. The registers that the change
+touches are named in ``flow/ocm/eco.mk`` (the four counters, the last-error
+and hard-fault logs, and the two new registers); of these, 167 have a new
+next-state cone and 2 are new. Each cone is copied from the new synthesis
+down to nets that the layout already has. A net of the new synthesis is paired
+with a net of the final netlist when both give the same values over biased
+random patterns (the same values at the same registers, ports and partition
+pins), and ABC then proves every pair equal on a combinational miter; each
+counterexample joins the patterns and the patch is built again. The final
+patch copies 362 gates and 2 registers and reuses 445 nets of the layout, all
+proved (2 rounds, 49 counterexamples).
+
+``top_eco.tcl`` applies it to the routed 1.1 top: the new registers become
+scan flops (SDFHx1), clocked from the leaf net of the nearest register of
+their module and spliced into its chain just before it; the old cones' gates
+that then drive nothing are removed (312 cells); the new cells are spread by a
+global placement of their own at density 0.6 and legalized with every earlier
+cell locked; an input of a new cell on the root of a buffer tree moves to the
+tree's nearest net; the new cells are repaired (sized and buffered) on global
+routes while every earlier cell keeps its size and place, with every end but
+those of the patched registers set false in the session; the spare groups
+are placed; and the nets without wires, with every earlier net whose pins
+changed, are routed incrementally. The stage takes about 70 s on 8 threads.
+
+The attempts that led there:
+
+=========  =============================================================  ===========================================
+run        change                                                         result
+=========  =============================================================  ===========================================
+top-e1     cones copied by structure, cells at their pins' centroid, no   incremental route overflow 1,496; detailed
+           repair                                                         route stopped with 6,096 violations
+top-e2     cells spread by their own global placement at 0.6; repair      overflow 190, route clean; repair buffered
+           with earlier nets free                                         earlier spine nets it could not mend
+top-e3     the repair's cells not barred in the session                   146 barred cells (``*xp*``): stage failed
+top-e4     barred list set; earlier nets held; inputs moved to the        routed; flow's final setup -100.0 ps at SS
+           nearest net of their buffer tree                               on the counters (105 ends)
+top-e5     RTL: the clear selects after the saturating adders             507 gates copied; final -68.8 ps
+top-e6     nets reused by random values against the 1.1 synthesis         298 gates; final -64.0 ps (31 ends)
+top-e7     repair timed on global routes                                  final +14.8 ps; sign-off equiv and rtl
+                                                                          failed on 55 registers (top-s1)
+top-e8     values matched against the final netlist, whose repair had     280 gates; equiv and rtl failed on 57
+           moved some functions to other nets                             registers (top-s2)
+top-e9     every pair proved by ABC, counterexamples fed back             368 gates; equiv, rtl, slack, electrical
+                                                                          pass (top-s3); frozen passes with its
+                                                                          list (top-s4, top-s5); the other layout
+                                                                          checks, DRC and LVS pass (top-s6)
+top-e10    RTL: the clear keeps the same events in counters and logs      362 gates; final -3.5 ps at SS on
+           (the bench's race sweep found CE_COUNT 2 with no valid log)    ``hard_count[28]`` (1 end)
+top-e11    repair of the patched ends alone (other ends set false in the  final -18.8 and -23.1 ps: the set-aside
+           session), margins of 20 and 30 ps                              list held the patched registers whose
+                                                                          names have brackets
+top-e12    names taken from the database; margins 30 and 10 ps            patched ends -211.2 to +62.6 ps on global
+                                                                          routes; final +14.8 / +10.7 ps; equiv,
+                                                                          rtl, frozen, slack, electrical and
+                                                                          structure pass (top-s7)
+=========  =============================================================  ===========================================
+
+top-e1's cells sat on the error log's registers in the spine, where the
+tracks were already full; spreading them cut the overflow to edges that all
+had free tracks. In top-e4 the copied adders' carry chain took the late
+``aclk`` command (its clock arrives 83 ps after ``clk``'s) at its start; the
+RTL then selected the cleared value after the adders, which is the same
+function. top-e6 and top-e7 reused the 1.1 adders for the counters but
+matched some nets only by random values: a counterexample with few ones set,
+which no biased block had drawn, told them apart, and the sign-off's
+equivalence check failed. top-e8 also showed that the 1.1 repair had moved
+the function of some named nets behind inverter pairs, so the pairs are taken
+from the final netlist itself. In top-e9 and top-e10 the repair of the new
+cells did nothing: it goes by the worst end, which was an end of the earlier
+layout that it may not change; the margins were also read in ps as 0.02 ps.
+From top-e12 on, the other ends are set false in the ECO's session while the
+new cells are repaired (the written constraints are the level's own).
+
+Disturbance of the top's ECO, from the sign-off's frozen check against the
+1.1 DEF (top-s7): cells added 741 (362 gates and 2 registers of the patch, 53
+buffers of its repair, 324 spare cells), cells removed 312, resized 0, moved
+0, nets rerouted 1,715 (the router moves neighbours of the changed nets too).
+The pin lists of both levels (``make pins``) are the same as 1.1's.
+
+Worst paths through the new logic on the flow's extraction (top-e12): setup
+at SS +49.8 ps into ``u_error_log.last_addr[9]``, hold at FF +17.4 ps into
+the scan input of ``u_regs.clear_command``; the new ``aclk`` command reaches
+its register with 362.3 ps of setup at SS. The whole top, on the sign-off's
+extraction (top-s7), has +18.4 ps of setup at SS and +10.6 ps of hold at FF.
+
+Top: spare cells
+----------------
+
+36 groups on a grid of 30 by 50 um, the points on a partition left out: 8 in
+the south band and 2 columns of 14 in the spine, 324 cells, every row site
+within 29.4 um of a group. The scan simulation counts 17,301 scan flops on
+the chains and 124 spare flops on none (36 at the top, 22 in each partition
+copy).
+
+Sign-off
+--------
+
+The figures of the release build follow in the README and in signoff.csv.
