@@ -935,19 +935,19 @@ ports must carry sets the repeaters.
 Release 1.2 adds to the 1.1 layouts only what its ECOs bring (run record
 "Release 1.2"), by class from the final DEFs of its build:
 
-============================  ============  ==========  ==========  ==========
-class                         ``ocm_bank``  ``ocm`` 1.1 ``ocm`` 1.2 difference
-============================  ============  ==========  ==========  ==========
-spare cells                   198           0           324         +324
-ECO patch gates               0             0           362         +362
-flops and clock gates         2,832         6,019       6,021       +2
-logic                         14,136        13,874      13,579      -295
-hold buffers                  1,800         1,475       1,473       -2
-setup repair buffers          2,710         3,983       4,019       +36
-slew and wire repair buffers  20            1,693       1,695       +2
-placed cells                  22,492        32,883      33,312      +429
-cell area (um2)               2,972.09      4,672.07    4,719.03    +46.96
-============================  ============  ==========  ==========  ==========
+============================  ============  ===========  ===========  ==========
+class                         ``ocm_bank``  ``ocm`` 1.1  ``ocm`` 1.2  difference
+============================  ============  ===========  ===========  ==========
+spare cells                   198           0            324          +324
+ECO patch gates               0             0            362          +362
+flops and clock gates         2,832         6,019        6,021        +2
+logic                         14,136        13,874       13,579       -295
+hold buffers                  1,800         1,475        1,473        -2
+setup repair buffers          2,710         3,983        4,019        +36
+slew and wire repair buffers  20            1,693        1,695        +2
+placed cells                  22,492        32,883       33,312       +429
+cell area (um2)               2,972.09      4,672.07     4,719.03     +46.96
+============================  ============  ===========  ===========  ==========
 
 The partition gains its 198 spare cells (23.42 um2) and nothing else. At the
 top the patch adds 362 gates (37.30 um2), 2 registers and the buffers of its

@@ -25,6 +25,10 @@ version  build commit  records commit  change
                                        unchanged byte for byte; bank-r11 and top-r25,
                                        release build bank-r12 and top-r26, release runs
                                        bank-r9 and top-r27
+1.2      (2095522)     (open)          COMMAND bit 2 clears the error counters and logs, as
+                                       an ECO on the routed top of 1.1 (the flow builds 1.1
+                                       and patches it), and spare cells at both levels;
+                                       bank-r16 and top-r30
 =======  ============  ==============  ==================================================
 
 Runs
@@ -73,6 +77,12 @@ bank-r9    sign-off, release      +30.1       0             +14.1     0         
 bank-r10   sign-off               +30.1       0             +14.1     0           0         22294  86.4 x 345.6
 bank-r11   sign-off               +30.1       0             +14.1     0           0         22294  86.4 x 345.6
 bank-r12   sign-off               +30.1       0             +14.1     0           0         22294  86.4 x 345.6
+bank-s1    sign-off, part         +30.1       0             +14.1     0           0         22492  86.4 x 345.6
+bank-s2    sign-off               +30.1       0             +14.1     0           0         22492  86.4 x 345.6
+bank-r13   sign-off, stopped      n/a         n/a           n/a       0           0         22492  86.4 x 345.6
+bank-r14   sign-off               +30.1       0             +14.1     0           0         22492  86.4 x 345.6
+bank-r15   sign-off, release      +30.1       0             +14.1     0           0         22492  86.4 x 345.6
+bank-r16   sign-off, running      n/a         n/a           n/a       0           0         22492  86.4 x 345.6
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * bank-p1a and bank-p1b: bank_placement_density.rst.
@@ -106,6 +116,21 @@ bank-r12   sign-off               +30.1       0             +14.1     0         
   runs. Its final DEF, netlist, SPEF, abstract and timing models are byte
   for byte those of bank-r8, so the partition of release 1.1 is that of
   1.0.1. The GDS differs only in the time it was written.
+* bank-s1 and bank-s2 are the partition's spare-cell ECO of release 1.2
+  (run record "Release 1.2"): bank-s1 passed the sign-off's frozen,
+  structure, equivalence, placement, routing, slack, electrical and clock
+  checks; bank-s2, its whole run, failed the bench, coverage, mutants and
+  gate-level checks, which ran on the top's RTL and bench while their clear
+  was half written, and passed all else.
+* bank-r13 is the first ``make signoff RECORD=1`` of release 1.2, stopped
+  during its sign-off when the bench found the counters and the last-error
+  log disagreeing on an event that races the clear (the RTL was changed).
+* bank-r14 is ``make signoff RECORD=1`` on commit d89d43f with the bench of
+  the work tree, which gave SIGNOFF PASS; bank-r15 is ``signoff run
+  --release`` on the same layout, which gave SIGNOFF PASS with the record
+  check comparing. Both ran before the partition's write-back check was made
+  to wait for a reset that has been seen, so neither stands for release 1.2.
+* bank-r16 is ``make signoff RECORD=1`` on commit 2095522, beside top-r30.
 * bank-r8 is the partition of ``make signoff RECORD=1`` beside top-r23. It
   gave SIGNOFF PASS with the same figures as bank-r7. bank-r9 is
   ``signoff run --release`` on the same layout, with SIGNOFF PASS and the
@@ -202,6 +227,27 @@ top-r25    final                  +14.9       0             +10.4     0         
 top-r25    sign-off               +17.9       0             +10.4     0           0         32883  232.8 x 745.2
 top-r26    sign-off               +17.9       0             +10.4     0           0         32883  232.8 x 745.2
 top-r27    sign-off, release      +17.9       0             +10.4     0           0         32883  232.8 x 745.2
+top-e1     ECO, detailed route    n/a         n/a           n/a       1,496       6,096     n/a    232.8 x 745.2
+top-e2     ECO, route             n/a         n/a           n/a       190         0         n/a    232.8 x 745.2
+top-e3     ECO                    n/a         n/a           n/a       n/a         n/a       n/a    232.8 x 745.2
+top-e4     ECO, final             -100.0      -3651.6       +10.6     0           0         n/a    232.8 x 745.2
+top-e5     ECO, final             -68.8       -2627.9       +10.1     0           0         n/a    232.8 x 745.2
+top-e6     ECO, final             -64.0       -937.0        +10.8     0           0         n/a    232.8 x 745.2
+top-e7     ECO, final             +14.8       0             +10.4     0           0         n/a    232.8 x 745.2
+top-e8     ECO, final             +14.8       0             +10.6     0           0         n/a    232.8 x 745.2
+top-e9     ECO, final             +14.5       0             +10.1     0           0         33265  232.8 x 745.2
+top-e10    ECO, final             -3.5        -3.5          +10.7     0           0         n/a    232.8 x 745.2
+top-e11    ECO, final             -23.1       -42.2         +10.8     0           0         n/a    232.8 x 745.2
+top-e12    ECO, final             +14.8       0             +10.7     0           0         33312  232.8 x 745.2
+top-s1     sign-off, part         n/a         n/a           n/a       0           0         n/a    232.8 x 745.2
+top-s2     sign-off, part         n/a         n/a           n/a       0           0         n/a    232.8 x 745.2
+top-s3     sign-off, part         +18.4       0             +10.6     0           0         33265  232.8 x 745.2
+top-s6     sign-off, part         n/a         n/a           n/a       0           0         33265  232.8 x 745.2
+top-s7     sign-off, part         +18.4       0             +10.6     0           0         33312  232.8 x 745.2
+top-r28    sign-off, stopped      n/a         n/a           n/a       0           0         33312  232.8 x 745.2
+top-r29    sign-off, release,     n/a         n/a           n/a       0           0         33312  232.8 x 745.2
+           stopped
+top-r30    sign-off, running      n/a         n/a           n/a       0           0         33312  232.8 x 745.2
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * top-p1 to top-p3 ran on a stand-in abstract of the partition (its real pin
@@ -331,3 +377,22 @@ top-r27    sign-off, release      +17.9       0             +10.4     0         
 * top-r27 is ``signoff run --release`` on top-r25's layout, beside top-r25
   and top-r26. It gave SIGNOFF PASS with the record check comparing. Its
   excerpt follows top-r25's in signoff_ocm.txt.
+* top-e1 to top-e12 are the top's ECO of release 1.2 and top-s1 to top-s7
+  the sign-off's checks run on them (``--only``); the run record "Release
+  1.2" gives each. Slack of the ECO runs is the flow's final report on its
+  own extraction; overflow in top-e1 and top-e2 is the incremental global
+  route's over the adjusted capacity, and top-e1's DRC is the detailed
+  router's count when it stopped. top-s1 and top-s2 failed the equivalence
+  and RTL checks on 55 and 57 registers; top-s3 passed equiv, rtl, slack and
+  electrical; top-s4 and top-s5 (frozen alone) found first the removed cells
+  and then the spare flops unlisted; top-s6 passed every layout check, DRC
+  and LVS among them, on top-e9's layout; top-s7 passed equiv, rtl, frozen,
+  slack, electrical and structure on top-e12's.
+* top-r28 is the top of ``make signoff RECORD=1`` beside bank-r14. Its
+  gate-level check failed on the synthesis of the RTL of now from seed 1 in
+  all nine runs: the partition's write-back check fired at the first edge,
+  from a random start with its reset copy at 1. Every other check that ended
+  passed; the run was stopped with the timing audit still running. top-r29,
+  ``signoff run --release`` on the same layout, was stopped with it.
+* top-r30 is ``make signoff RECORD=1`` on commit 2095522, beside bank-r16,
+  after the partition's check waits for a reset that has been seen.
