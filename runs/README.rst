@@ -83,6 +83,7 @@ bank-r13   sign-off, stopped      n/a         n/a           n/a       0         
 bank-r14   sign-off               +30.1       0             +14.1     0           0         22492  86.4 x 345.6
 bank-r15   sign-off, release      +30.1       0             +14.1     0           0         22492  86.4 x 345.6
 bank-r16   sign-off               +30.1       0             +14.1     0           0         22492  86.4 x 345.6
+bank-r17   sign-off, release      +30.1       0             +14.1     0           0         22492  86.4 x 345.6
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * bank-p1a and bank-p1b: bank_placement_density.rst.
@@ -133,6 +134,9 @@ bank-r16   sign-off               +30.1       0             +14.1     0         
 * bank-r16 is ``make signoff RECORD=1`` on commit 2095522, beside top-r30.
   It gave SIGNOFF PASS, and its figures are the partition's record of
   release 1.2 in signoff.csv; its excerpt heads signoff_ocm_bank.txt.
+  bank-r17 is ``signoff run --release`` on the same layout and RTL, with its
+  own ``--out``, which gave SIGNOFF PASS with the record check comparing
+  against bank-r16's figures.
 * bank-r8 is the partition of ``make signoff RECORD=1`` beside top-r23. It
   gave SIGNOFF PASS with the same figures as bank-r7. bank-r9 is
   ``signoff run --release`` on the same layout, with SIGNOFF PASS and the
