@@ -139,7 +139,7 @@ foreach clock [lsort [array names top_reference]] {
 # ANNOTATION
 # Every net with a load must have parasitics, which also proves that the SPEF names (escapes, divider) match the
 # netlists. A driver without a load (an unused input port, a full adder's unused carry, a spare tie cell) has no
-# wire in either extraction and is left out.
+# wire in either extraction and is left out, as is an output that no net joins (a spare cell's).
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set listed 0
 set found 0
@@ -158,9 +158,13 @@ foreach line [split [string trimright $annotation] \n] {
   if {$driver eq ""} {
     set driver [get_ports -quiet $name]
   }
+  if {$driver eq ""} {
+    error "annotation report names $name, which is no pin or port"
+  }
   set net [get_nets -quiet -of_objects $driver]
-  if {$driver eq "" || $net eq ""} {
-    error "annotation report names $name, which has no net"
+  if {$net eq ""} {
+    incr unloaded
+    continue
   }
   set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
     [get_ports -quiet -of_objects $net -filter "direction == output"]]
