@@ -12,7 +12,8 @@ at the south end. The design itself is described in the documents
 The figures come from the layouts of release 1.1, built by the flow of commit
 6f5d71d in the recorded build (``make signoff RECORD=1``), whose runs are
 bank-r11 for the partition and top-r25 for the top, each with its flow and its
-sign-off. Every figure names its run, as the run table of the run records
+sign-off, except where the table of release 1.2 below gives a figure that its
+ECOs moved. Every figure names its run, as the run table of the run records
 ("Runs") names it, and appears once, in a table. Release 1.1 changes only the
 top's layout. The top is placed without the placer's timing mode, the
 repeaters on the spine wires are planned after placement, the placement
@@ -39,6 +40,35 @@ Two kinds of figure are estimates and are marked in the tables:
 
 A worst case over a whole level counts as an estimate when such paths take
 part in it.
+
+Release 1.2
+-----------
+
+Release 1.2 is an ECO on the layouts of release 1.1: COMMAND bit 2 clears the
+error records (see "Error records"), and both levels carry spare cells. Its
+recorded build is ``make signoff RECORD=1`` on commit 2095522, runs bank-r16
+and top-r30. The ports, pins, pin order, outlines, constraints, budgets and the
+partition's views stay as in 1.1 (the views' table values within 0.01 ps).
+The figures that moved:
+
+=========================================  ==============  ==============  =================
+item                                       release 1.1     release 1.2     run
+=========================================  ==============  ==============  =================
+top, setup at SS                           +17.9 ps        +18.4 ps        top-r30
+top, hold at FF                            +10.4 ps        +10.6 ps        top-r30
+top, placed cells                          32,883          33,312          top-r30
+top, cell area                             4,672 um2       4,719 um2       top-r30
+top, own power                             24.72 mW        24.75 mW        top-r30, bank-r16
+block, total power                         386.0 mW        386.0 mW        top-r30
+partition, placed cells                    22,294          22,492          bank-r16
+partition, cell area                       2,948.67 um2    2,972.09 um2    bank-r16
+spare groups, partition / top              none            22 / 36         bank-r16, top-r30
+flat timing, setup at the top / copies     +16.9 / +24.2   +17.5 / +22.6   flat timing,
+                                           ps              ps              commit 8f5b3f7
+=========================================  ==============  ==============  =================
+
+The static drop (1.418% at the top, 0.365% in the partition), the clock skew
+(25.3 ps and 30.0 ps), the partition's timing and power are unchanged.
 
 Placement
 ---------

@@ -253,7 +253,7 @@ top-s7     sign-off, part         +18.4       0             +10.6     0         
 top-r28    sign-off, stopped      n/a         n/a           n/a       0           0         33312  232.8 x 745.2
 top-r29    sign-off, release,     n/a         n/a           n/a       0           0         33312  232.8 x 745.2
            stopped
-top-r30    sign-off, running      n/a         n/a           n/a       0           0         33312  232.8 x 745.2
+top-r30    sign-off               +18.4       0             +10.6     0           0         33312  232.8 x 745.2
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * top-p1 to top-p3 ran on a stand-in abstract of the partition (its real pin
@@ -401,4 +401,12 @@ top-r30    sign-off, running      n/a         n/a           n/a       0         
   passed; the run was stopped with the timing audit still running. top-r29,
   ``signoff run --release`` on the same layout, was stopped with it.
 * top-r30 is ``make signoff RECORD=1`` on commit 2095522, beside bank-r16,
-  after the partition's check waits for a reset that has been seen.
+  after the partition's check waits for a reset that has been seen. Its
+  sign-off gave SIGNOFF PASS, and its figures are the top's record of release
+  1.2 in signoff.csv since commit 07d10c9; its excerpt heads signoff_ocm.txt.
+  Two own checks of that build failed: flat timing and the bad-SPEF case
+  stopped on the spare cells' open outputs, which the annotation check took
+  for drivers without a net. Commit 8f5b3f7 leaves them out with the other
+  drivers without a load; both checks were then run again on the same
+  layouts and passed (flat setup +17.5 ps at the top, +22.6 ps or more in the
+  copies; hold +10.6 ps and +14.1 ps).

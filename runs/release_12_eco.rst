@@ -160,4 +160,27 @@ copy).
 Sign-off
 --------
 
-The figures of the release build follow in the README and in signoff.csv.
+The first recorded builds of release 1.2 ran into two faults, and the
+release's recorded build is the third (run table, bank-r13 to top-r30):
+
+* bank-r13 was stopped when the bench's sweep of client events across the
+  clear found ``CE_COUNT`` at 2 with ``LAST_ERR_ADDR`` not valid: the counters
+  took an event a cycle after the log had taken and cleared it. Commit
+  d89d43f gives counters and logs one boundary.
+* top-r28's gate-level check failed on the synthesis of the RTL of now from
+  seed 1 in all nine runs: the partition's write-back check fired at the
+  first edge, from a random start with its reset copy at 1. Release 1.1's
+  synthesis had passed the same seed only by its different order of state.
+  Commit fd6aeda makes the check wait for a reset that has been seen; the
+  partition's netlist is unchanged.
+
+``make signoff RECORD=1`` on commit 2095522 then gave SIGNOFF PASS at both
+levels (bank-r16 29 checks, top-r30 30 checks), with the top at +18.4 ps of
+setup at SS and +10.6 ps of hold at FF, 1.418% of static drop and 25.3 ps of
+clock skew; its figures are in signoff.csv since commit 07d10c9. Of the
+build's own checks, flat timing and its bad-SPEF case stopped on the spare
+cells' open outputs (the annotation check took them for drivers without a
+net); after commit 8f5b3f7 both passed on the same layouts, flat setup
++17.5 ps at the top and +22.6 ps or more in the copies. ``signoff run
+--release`` on the partition (bank-r17) gave SIGNOFF PASS with the record
+check comparing.
