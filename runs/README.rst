@@ -25,10 +25,11 @@ version  build commit  records commit  change
                                        unchanged byte for byte; bank-r11 and top-r25,
                                        release build bank-r12 and top-r26, release runs
                                        bank-r9 and top-r27
-1.2      (2095522)     (open)          COMMAND bit 2 clears the error counters and logs, as
+1.2      2095522       07d10c9         COMMAND bit 2 clears the error counters and logs, as
                                        an ECO on the routed top of 1.1 (the flow builds 1.1
                                        and patches it), and spare cells at both levels;
-                                       bank-r16 and top-r30
+                                       bank-r16 and top-r30, release runs bank-r17 and
+                                       top-r31; the clean-checkout run is open
 =======  ============  ==============  ==================================================
 
 Runs
@@ -254,6 +255,7 @@ top-r28    sign-off, stopped      n/a         n/a           n/a       0         
 top-r29    sign-off, release,     n/a         n/a           n/a       0           0         33312  232.8 x 745.2
            stopped
 top-r30    sign-off               +18.4       0             +10.6     0           0         33312  232.8 x 745.2
+top-r31    sign-off, release      +18.4       0             +10.6     0           0         33312  232.8 x 745.2
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * top-p1 to top-p3 ran on a stand-in abstract of the partition (its real pin
@@ -410,3 +412,7 @@ top-r30    sign-off               +18.4       0             +10.6     0         
   drivers without a load; both checks were then run again on the same
   layouts and passed (flat setup +17.5 ps at the top, +22.6 ps or more in the
   copies; hold +10.6 ps and +14.1 ps).
+* top-r31 is ``signoff run --release`` on top-r30's layout, with its own
+  ``--out``, beside top-r30 and bank-r17. It gave SIGNOFF PASS with the
+  record check comparing against the figures of commit 07d10c9; its excerpt
+  heads signoff_ocm.txt.

@@ -182,5 +182,6 @@ build's own checks, flat timing and its bad-SPEF case stopped on the spare
 cells' open outputs (the annotation check took them for drivers without a
 net); after commit 8f5b3f7 both passed on the same layouts, flat setup
 +17.5 ps at the top and +22.6 ps or more in the copies. ``signoff run
---release`` on the partition (bank-r17) gave SIGNOFF PASS with the record
-check comparing.
+--release`` on both levels (bank-r17, top-r31), each with its own ``--out``,
+gave SIGNOFF PASS with the record check comparing. The one ``make signoff``
+from a clean checkout of the release's commit has not been run.
