@@ -47,9 +47,12 @@ Release 1.2
 Release 1.2 is an ECO on the layouts of release 1.1: COMMAND bit 2 clears the
 error records (see "Error records"), and both levels carry spare cells. Its
 recorded build is ``make signoff RECORD=1`` on commit 2095522, runs bank-r16
-and top-r30. The ports, pins, pin order, outlines, constraints, budgets and the
-partition's views stay as in 1.1 (the views' table values within 0.01 ps).
-The figures that moved:
+and top-r30. Its release build, one ``make signoff`` from a clean checkout of
+commit e914812 (bank-r19 and top-r33), repeated that build's layouts byte for
+byte and passed with the record check comparing; ``signoff run --release`` on
+those layouts is bank-r17 and top-r31. The ports, pins, pin order, outlines,
+constraints, budgets and the partition's views stay as in 1.1 (the views'
+table values within 0.01 ps). The figures that moved:
 
 =========================================  ==============  ==============  =================
 item                                       release 1.1     release 1.2     run
@@ -63,8 +66,8 @@ block, total power                         386.0 mW        386.0 mW        top-r
 partition, placed cells                    22,294          22,492          bank-r16
 partition, cell area                       2,948.67 um2    2,972.09 um2    bank-r16
 spare groups, partition / top              none            22 / 36         bank-r16, top-r30
-flat timing, setup at the top / copies     +16.9 / +24.2   +17.5 / +22.6   flat timing,
-                                           ps              ps              commit 8f5b3f7
+flat timing, setup at the top / copies     +16.9 / +24.2   +17.5 / +22.6   release build
+                                           ps              ps              (top-r33)
 =========================================  ==============  ==============  =================
 
 The static drop (1.418% at the top, 0.365% in the partition), the clock skew

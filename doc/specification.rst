@@ -1097,6 +1097,15 @@ document had left open:
 Release build
 -------------
 
+The release build of 1.2 is one ``make signoff`` from a clean checkout of
+commit e914812 (runs bank-r19 and top-r33). Its recorded figures come from
+``make signoff RECORD=1`` on commit 2095522 (bank-r16 and top-r30), which has
+the same RTL, bench, constraints and flow; the release build's final
+layouts, netlists, parasitics and partition views are byte for byte those of
+the recorded build, and its flat timing gives the same figures as below
+(setup +17.5 ps at the top and +22.6 ps or more in the copies, hold +10.6 ps
+and +14.1 ps).
+
 The release build of 1.1 is one ``make signoff`` from a clean checkout of
 commit afa4be1 (runs bank-r12 and top-r26), whose recorded figures come from
 the build of the same flow in bank-r11 and top-r25. Flat timing reads both

@@ -25,11 +25,12 @@ version  build commit  records commit  change
                                        unchanged byte for byte; bank-r11 and top-r25,
                                        release build bank-r12 and top-r26, release runs
                                        bank-r9 and top-r27
-1.2      2095522       07d10c9         COMMAND bit 2 clears the error counters and logs, as
+1.2      e914812       07d10c9         COMMAND bit 2 clears the error counters and logs, as
                                        an ECO on the routed top of 1.1 (the flow builds 1.1
                                        and patches it), and spare cells at both levels;
-                                       bank-r16 and top-r30, release runs bank-r17 and
-                                       top-r31; the clean-checkout run is open
+                                       recorded build on 2095522 bank-r16 and top-r30,
+                                       release build bank-r19 and top-r33, release runs
+                                       bank-r17 and top-r31
 =======  ============  ==============  ==================================================
 
 Runs
@@ -85,6 +86,8 @@ bank-r14   sign-off               +30.1       0             +14.1     0         
 bank-r15   sign-off, release      +30.1       0             +14.1     0           0         22492  86.4 x 345.6
 bank-r16   sign-off               +30.1       0             +14.1     0           0         22492  86.4 x 345.6
 bank-r17   sign-off, release      +30.1       0             +14.1     0           0         22492  86.4 x 345.6
+bank-r18   sign-off               +30.1       0             +14.1     0           0         22492  86.4 x 345.6
+bank-r19   sign-off               +30.1       0             +14.1     0           0         22492  86.4 x 345.6
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * bank-p1a and bank-p1b: bank_placement_density.rst.
@@ -138,6 +141,13 @@ bank-r17   sign-off, release      +30.1       0             +14.1     0         
   bank-r17 is ``signoff run --release`` on the same layout and RTL, with its
   own ``--out``, which gave SIGNOFF PASS with the record check comparing
   against bank-r16's figures.
+* bank-r18 and bank-r19 are the partition of the two clean builds of release
+  1.2, ``make signoff`` on commit e914812 with build/ empty, beside top-r32
+  and top-r33; both gave SIGNOFF PASS with the record check comparing, and
+  their final DEF, netlist, SPEF and views are byte for byte those of
+  bank-r16. bank-r18's checkout lay where the lock check finds no locked
+  limits, so that check was not applicable there; bank-r19, the release
+  build, ran it. bank-r19's excerpt heads signoff_ocm_bank.txt.
 * bank-r8 is the partition of ``make signoff RECORD=1`` beside top-r23. It
   gave SIGNOFF PASS with the same figures as bank-r7. bank-r9 is
   ``signoff run --release`` on the same layout, with SIGNOFF PASS and the
@@ -256,6 +266,8 @@ top-r29    sign-off, release,     n/a         n/a           n/a       0         
            stopped
 top-r30    sign-off               +18.4       0             +10.6     0           0         33312  232.8 x 745.2
 top-r31    sign-off, release      +18.4       0             +10.6     0           0         33312  232.8 x 745.2
+top-r32    sign-off               +18.4       0             +10.6     0           0         33312  232.8 x 745.2
+top-r33    sign-off               +18.4       0             +10.6     0           0         33312  232.8 x 745.2
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * top-p1 to top-p3 ran on a stand-in abstract of the partition (its real pin
@@ -415,4 +427,12 @@ top-r31    sign-off, release      +18.4       0             +10.6     0         
 * top-r31 is ``signoff run --release`` on top-r30's layout, with its own
   ``--out``, beside top-r30 and bank-r17. It gave SIGNOFF PASS with the
   record check comparing against the figures of commit 07d10c9; its excerpt
+  heads signoff_ocm.txt.
+* top-r32 and top-r33 are the top of the two clean builds of release 1.2,
+  ``make signoff`` on commit e914812 with build/ empty, beside bank-r18 and
+  bank-r19. Both gave SIGNOFF PASS with the record check comparing, every
+  own check passed (flat timing +17.5 ps setup at the top, +22.6 ps or more
+  in the copies, hold +10.6 ps and +14.1 ps), and the final DEF, netlist and
+  SPEF are byte for byte those of top-r30. top-r32's lock check was not
+  applicable, as bank-r18's; top-r33 is the release build, whose excerpt
   heads signoff_ocm.txt.

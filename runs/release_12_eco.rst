@@ -183,5 +183,14 @@ cells' open outputs (the annotation check took them for drivers without a
 net); after commit 8f5b3f7 both passed on the same layouts, flat setup
 +17.5 ps at the top and +22.6 ps or more in the copies. ``signoff run
 --release`` on both levels (bank-r17, top-r31), each with its own ``--out``,
-gave SIGNOFF PASS with the record check comparing. The one ``make signoff``
-from a clean checkout of the release's commit has not been run.
+gave SIGNOFF PASS with the record check comparing.
+
+The release build is one ``make signoff`` from a clean checkout of commit
+e914812, which differs from 2095522 in that fix and in documents and records,
+with build/ empty and the record check comparing (bank-r19, top-r33). It gave
+SIGNOFF PASS at both levels, the lock check among the checks that passed; its
+16 own checks passed, and its final DEFs, netlists, SPEF files and partition
+views are byte for byte those of bank-r16 and top-r30 (the GDS files differ
+only in the dates they hold). An earlier clean build of the same commit
+(bank-r18, top-r32) passed as well, from a checkout that lay where the lock
+check finds no locked limits, so that check was not applicable there.
