@@ -148,6 +148,34 @@ the scan input of ``u_regs.clear_command``; the new ``aclk`` command reaches
 its register with 362.3 ps of setup at SS. The whole top, on the sign-off's
 extraction (top-s7), has +18.4 ps of setup at SS and +10.6 ps of hold at FF.
 
+The same paths on the sign-off's extraction, from flat timing of the release
+build's layouts and parasitics (top-r33), which reports the worst path
+through the ECO's 364 cells (its 362 gates and 2 registers) in each clock
+group, one corner a session:
+
+=====  =====  =========  ===================================  ===================================
+check  group  slack      from                                 to
+=====  =====  =========  ===================================  ===================================
+setup  clk    +82.8 ps   ``u_regs.clear_command``             ``u_error_log.last_addr[9]``
+setup  aclk   +374.9 ps  ``s_axil_awaddr[2]`` (input)         ``u_regs.clear_command``
+hold   clk    +20.2 ps   ``u_error_log.clear_previous``       ``u_error_log.hard_count[3]``
+hold   aclk   +17.0 ps   ``u_regs.write_error``               ``u_regs.clear_command`` (scan in)
+=====  =====  =========  ===================================  ===================================
+
+Setup is at SS and hold at FF. The flow's extraction gave the setup path
+33 ps less. The figures come from ``make -f tools/flow.mk LEVEL=ocm
+flat-timing`` run on the release build's layouts and sign-off parasitics with
+the report of these paths, which was added after e914812 and changes nothing
+else in the check (``make signoff`` runs it from then on);
+tests/cases/flat_eco_cells_bad.sh shows that a name pattern that matches no
+cell fails it.
+
+Wire length of the top, from the sign-off's routing figures: 1,269,690 um in
+release 1.1 (the record of commit afa4be1, to six figures) and 1,274,015 um
+in release 1.2 (top-r30, top-r33), 4,325 um or 0.34% more for the patch, its
+repair buffers, the spare groups' tie nets and the nets that the router moved
+aside.
+
 Top: spare cells
 ----------------
 

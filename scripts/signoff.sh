@@ -68,10 +68,11 @@ step frozen_except_case sh tests/cases/frozen_except_bad.sh
 wait
 
 # Flat timing and the targets read the sign-off's parasitics and reports.
-steps="$steps flat_timing flat_spef_bad_case flat_top_mean_bad_case targets"
+steps="$steps flat_timing flat_spef_bad_case flat_top_mean_bad_case flat_eco_cells_bad_case targets"
 step flat_timing make --no-print-directory flat-timing
 step flat_spef_bad_case sh tests/cases/flat_spef_bad.sh
 step flat_top_mean_bad_case sh tests/cases/flat_top_mean_bad.sh
+step flat_eco_cells_bad_case sh tests/cases/flat_eco_cells_bad.sh
 step targets python3 scripts/check_targets.py
 
 passed=0

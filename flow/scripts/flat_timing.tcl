@@ -258,3 +258,35 @@ foreach group [lsort [array names worst_path]] {
   report_checks -path_delay $kind -from $start_pin -to $end_pin -format full_clock_expanded -digits 1 \
     -fields {slew cap fanout} >> $::env(FLAT_PATHS)
 }
+
+# PATHS THROUGH AN ECO'S CELLS
+# FLAT_ECO_CELLS names the cells that an ECO added (patterns of the top's cell names). The worst path through their
+# pins is reported apart, in the slack report and with its clock paths; a pattern that matches nothing fails.
+if {[info exists ::env(FLAT_ECO_CELLS)] && [string trim $::env(FLAT_ECO_CELLS)] ne ""} {
+  set eco_cells {}
+  foreach pattern $::env(FLAT_ECO_CELLS) {
+    set found [get_cells -quiet $pattern]
+    if {![llength $found]} {
+      error "FLAT_ECO_CELLS: '$pattern' matches no cell of $::env(DESIGN_NAME)"
+    }
+    lappend eco_cells {*}$found
+  }
+  set eco_paths [find_timing_paths -path_delay $kind -through [get_pins -of_objects $eco_cells] \
+    -group_path_count 1 -sort_by_slack]
+  set report [open $::env(FLAT_REPORT) a]
+  if {![llength $eco_paths]} {
+    close $report
+    error "no timed path runs through the [llength $eco_cells] cells of FLAT_ECO_CELLS"
+  }
+  set path [lindex $eco_paths 0]
+  set start_pin [get_property $path startpoint]
+  set end_pin [get_property $path endpoint]
+  puts $report [format "eco        %d cells, worst %s through them %.1f, from %s to %s" [llength $eco_cells] $check \
+    [get_property $path slack] [get_full_name $start_pin] [get_full_name $end_pin]]
+  close $report
+  set paths [open $::env(FLAT_PATHS) a]
+  puts $paths "\n#### through the ECO's cells"
+  close $paths
+  report_checks -path_delay $kind -through [get_pins -of_objects $eco_cells] -format full_clock_expanded -digits 1 \
+    -fields {slew cap fanout} >> $::env(FLAT_PATHS)
+}
