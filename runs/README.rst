@@ -88,6 +88,7 @@ bank-r16   sign-off               +30.1       0             +14.1     0         
 bank-r17   sign-off, release      +30.1       0             +14.1     0           0         22492  86.4 x 345.6
 bank-r18   sign-off               +30.1       0             +14.1     0           0         22492  86.4 x 345.6
 bank-r19   sign-off               +30.1       0             +14.1     0           0         22492  86.4 x 345.6
+bank-r20   sign-off               +30.1       0             +14.1     0           0         22492  86.4 x 345.6
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * bank-p1a and bank-p1b: bank_placement_density.rst.
@@ -148,6 +149,11 @@ bank-r19   sign-off               +30.1       0             +14.1     0         
   bank-r16. bank-r18's checkout lay where the lock check finds no locked
   limits, so that check was not applicable there; bank-r19, the release
   build, ran it. bank-r19's excerpt heads signoff_ocm_bank.txt.
+* bank-r20 is the partition of ``make signoff`` on commit feb5c36 (release
+  1.2 with later documents and flat-timing reports) with build/ empty, on a
+  replacement machine of 15 cores at 2.0 GHz, beside top-r34 and a CI run.
+  It gave SIGNOFF PASS with the record and lock checks among its 30 passed
+  checks.
 * bank-r8 is the partition of ``make signoff RECORD=1`` beside top-r23. It
   gave SIGNOFF PASS with the same figures as bank-r7. bank-r9 is
   ``signoff run --release`` on the same layout, with SIGNOFF PASS and the
@@ -268,6 +274,7 @@ top-r30    sign-off               +18.4       0             +10.6     0         
 top-r31    sign-off, release      +18.4       0             +10.6     0           0         33312  232.8 x 745.2
 top-r32    sign-off               +18.4       0             +10.6     0           0         33312  232.8 x 745.2
 top-r33    sign-off               +18.4       0             +10.6     0           0         33312  232.8 x 745.2
+top-r34    sign-off               +18.4       0             +10.6     0           0         33312  232.8 x 745.2
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * top-p1 to top-p3 ran on a stand-in abstract of the partition (its real pin
@@ -436,3 +443,10 @@ top-r33    sign-off               +18.4       0             +10.6     0         
   SPEF are byte for byte those of top-r30. top-r32's lock check was not
   applicable, as bank-r18's; top-r33 is the release build, whose excerpt
   heads signoff_ocm.txt.
+* top-r34 is the top of the same build as bank-r20 (commit feb5c36, build/
+  empty). It gave SIGNOFF PASS with the record and lock checks among its 31
+  passed checks, and all 17 own checks of ``make signoff`` passed, the flat
+  timing of the ECO's cells among them. The whole build took 12,904 s. The
+  sign-off's timing audit ended 8,712 s into the top's run, against 2,968 s
+  in top-r33, on the slower machine with CI running beside it; it still ended
+  within the configured time-out.
