@@ -418,9 +418,10 @@ FLAT_DIR ?= $(BUILD_DIR)/flat_timing
 FLAT_SDC ?= $(SDC_FILE)
 # FLAT_LAYOUT names the layouts' folder: eco, those of the release after its ECOs, or final, the flow's.
 FLAT_LAYOUT ?= eco
-# The cells that release 1.2's ECO added to the top (its patch's gates and two registers), whose worst paths the
-# report gives apart; empty for the flow's own layouts.
-FLAT_ECO_CELLS ?= $(if $(filter eco,$(FLAT_LAYOUT)),eco_* u_error_log.clear_previous* u_regs.clear_command*)
+# Cells that a functional ECO added to the top, whose worst paths the report gives apart; none in this layout.
+FLAT_ECO_CELLS ?=
+# The partition's constraints, whose SRAM derate the flat session applies as well.
+FLAT_DERATE_SDC ?= constraints/$(FLAT_BLOCK)_ports.sdc
 FLAT_TOP_NETLIST := build/$(DESIGN_NAME)/$(FLAT_LAYOUT)/$(DESIGN_NAME).v
 FLAT_BLOCK_NETLIST := build/$(FLAT_BLOCK)/$(FLAT_LAYOUT)/$(FLAT_BLOCK).v
 
@@ -446,6 +447,7 @@ flat_session = \
   $(ORFS) run CORNERS=$(1) ASAP7_USE_VT='$(FLAT_USE_VT)' RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/flat_timing.tcl \
     RUN_LOG_NAME_STEM=flat_timing_$(1) LOG_DIR=$(abspath $(FLAT_DIR)) \
     FLAT_CORNER=$(1) FLAT_BLOCK=$(FLAT_BLOCK) FLAT_SDC=$(abspath $(FLAT_SDC)) FLAT_MACROS='$(FLAT_MACROS)' \
+    FLAT_DERATE_SDC=$(abspath $(FLAT_DERATE_SDC)) \
     FLAT_EXTRACTION='$(FLAT_LABEL_$(FLAT_PARASITICS))' FLAT_ECO_CELLS='$(FLAT_ECO_CELLS)' \
     FLAT_TOP_DEF=$(abspath build/$(DESIGN_NAME)/$(FLAT_LAYOUT)/$(DESIGN_NAME).def) \
     FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF_$(1))) \
