@@ -20,9 +20,9 @@ LEVELS = {
                  "netlist": "build/ocm_bank/synth/ocm_bank.v", "report": "build/signoff/ocm_bank/report.json",
                  "flow_log": "build/ocm_bank/pnr/logs/asap7/ocm_bank/spares/6_report.log"},
     "ocm": {"sdc": "constraints/ocm_func.sdc", "config": "signoff/ocm.toml", "limits": "signoff/ocm.limits.toml",
-            "def": "build/ocm/eco/ocm.def", "netlist": "build/ocm/synth_eco/ocm.v",
+            "def": "build/ocm/eco/ocm.def", "netlist": "build/ocm/synth/ocm.v",
             "report": "build/signoff/ocm/report.json",
-            "flow_log": "build/ocm/pnr/logs/asap7/ocm/eco/6_report.log"},
+            "flow_log": "build/ocm/pnr/logs/asap7/ocm/spares/6_report.log"},
 }
 IGNORED_COMMANDS = {"set_timing_derate", "set_driving_cell", "set_load", "set_propagated_clock", "if",
                     "set_case_analysis"}

@@ -71,9 +71,9 @@ function_group=$!
 
   # EARLY SIGN-OFF
   step early_ocm_bank signoff run signoff/ocm_bank.toml --early build/ci/ocm_bank/ocm_bank_placed.def -j $flow_threads --out build/signoff/ci.ocm_bank.early
-  # The top's synthesis of the 1.1 RTL, on which the layout is built, and of the RTL of now, for its ECO.
-  step top_synth make --no-print-directory -f tools/flow.mk LEVEL=ocm BUILD_DIR=build/ci/ocm BANK_VIEWS="$(pwd)/build/ci/ocm_bank/views" synth equiv synth-eco
-  step early_ocm signoff run signoff/ocm.toml --early build/ci/ocm/synth_eco/ocm.v -j $flow_threads --out build/signoff/ci.ocm.early
+  # The top's synthesis, on the partition's views.
+  step top_synth make --no-print-directory -f tools/flow.mk LEVEL=ocm BUILD_DIR=build/ci/ocm BANK_VIEWS="$(pwd)/build/ci/ocm_bank/views" synth equiv
+  step early_ocm signoff run signoff/ocm.toml --early build/ci/ocm/synth/ocm.v -j $flow_threads --out build/signoff/ci.ocm.early
 ) &
 flow_group=$!
 

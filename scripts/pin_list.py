@@ -385,7 +385,7 @@ def main():
     parser.add_argument("out", type=Path, help="folder for the CSV files and the summary")
     parser.add_argument("--top-def", type=Path, default=ROOT / "build/ocm/eco/ocm.def")
     parser.add_argument("--bank-def", type=Path, default=ROOT / "build/ocm_bank/eco/ocm_bank.def")
-    parser.add_argument("--top-netlist", type=Path, default=ROOT / "build/ocm/synth_eco/ocm.v")
+    parser.add_argument("--top-netlist", type=Path, default=ROOT / "build/ocm/synth/ocm.v")
     parser.add_argument("--bank-netlist", type=Path, default=ROOT / "build/ocm_bank/synth/ocm_bank.v")
     args = parser.parse_args()
 

@@ -37,8 +37,8 @@ steps=""
 # PARTITION
 # The partition's sign-off runs while the top is built on its views.
 steps="$steps flow_ocm_bank"
-# The flow builds the layouts of release 1.1 and their views, on which the top is built; the ECOs of the release
-# then add the partition's spares and the top's patch and spares.
+# The flow builds the layouts and the partition's views, on which the top is built; an ECO on each routed level then
+# adds its spare cells.
 step flow_ocm_bank sh -c "make --no-print-directory -f tools/flow.mk LEVEL=ocm_bank THREADS=$threads final views && \
   make --no-print-directory -f tools/partition_eco.mk THREADS=$threads spares eco-views"
 steps="$steps signoff_ocm_bank flow_ocm"
@@ -47,32 +47,30 @@ partition_signoff=$!
 
 # TOP
 # The top's power and IR checks read the partition's sign-off report, so its sign-off waits for that run.
-step flow_ocm make --no-print-directory -f tools/top_eco.mk THREADS=$threads eco
+step flow_ocm sh -c "make --no-print-directory -f tools/flow.mk LEVEL=ocm THREADS=$threads final && \
+  make --no-print-directory -f tools/top_spares.mk THREADS=$threads spares"
 wait $partition_signoff
 steps="$steps signoff_ocm"
 step signoff_ocm signoff run signoff/ocm.toml $record -j $signoff_cores --out build/signoff/ocm &
 
 # OWN CHECKS
 steps="$steps unit xprop scan_sim floorplan_check barred_cells_bad_case views_compare compare_views_bad_case"
-steps="$steps frozen_except_case"
 step unit make --no-print-directory unit
 step xprop make --no-print-directory xprop
 step scan_sim make --no-print-directory scan-sim
 step floorplan_check make --no-print-directory floorplan-check
 step barred_cells_bad_case sh tests/cases/barred_cells_bad.sh
-# The partition's views after its spares, against those of release 1.1: a pin or arc that differs fails.
+# The partition's views after its spares, against those of the routed partition: a pin or arc that differs fails.
 step views_compare python3 scripts/compare_views.py build/ocm_bank/views build/ocm_bank/eco_views
 step compare_views_bad_case sh tests/cases/compare_views_bad.sh
-# The configuration lists as removed exactly the cells that the top's ECO removed, and a wrong list fails.
-step frozen_except_case sh tests/cases/frozen_except_bad.sh
 wait
 
 # Flat timing and the targets read the sign-off's parasitics and reports.
-steps="$steps flat_timing flat_spef_bad_case flat_top_mean_bad_case flat_eco_cells_bad_case targets"
+steps="$steps flat_timing flat_spef_bad_case flat_top_mean_bad_case flat_derate_bad_case targets"
 step flat_timing make --no-print-directory flat-timing
 step flat_spef_bad_case sh tests/cases/flat_spef_bad.sh
 step flat_top_mean_bad_case sh tests/cases/flat_top_mean_bad.sh
-step flat_eco_cells_bad_case sh tests/cases/flat_eco_cells_bad.sh
+step flat_derate_bad_case sh tests/cases/flat_derate_bad.sh
 step targets python3 scripts/check_targets.py
 
 passed=0

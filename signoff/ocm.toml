@@ -5,10 +5,9 @@ design = "design.json"
 # exceptions, at about 1 s a search in each mode (runs/top_timing_audit.rst), which takes over an hour.
 patience = 6
 
-# The layout is the routed top of release 1.1 with the ECO of release 1.2: the cones of the registers that COMMAND
-# bit 2 changes, copied from the synthesis of the RTL of now, and the spare groups. The synthesis is that of now.
+# The layout is the routed top with spare cells added by an ECO.
 [files]
-synth = "build/ocm/synth_eco/ocm.v"
+synth = "build/ocm/synth/ocm.v"
 def = "build/ocm/eco/ocm.def"
 gds = "build/ocm/eco/ocm.gds"
 
@@ -130,333 +129,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains are stitched after placement"
 
-# ECO
-# Everything but the patch and the spares must be as release 1.1 left it. The router's database can't be read by
-# the sign-off's tools, so the start is its DEF. The logic is not kept, since the patch changes it; the sign-off's
-# equivalence and RTL checks judge it against the synthesis of now and the RTL.
+# SPARE CELLS
+# Everything but the spares must be as the flow left it. The router's database can't be read by the sign-off's tools,
+# so the start is its DEF. The placement compares logic cells only, so the fill and decap cells that made room need no
+# entry.
 [frozen]
 start = "build/ocm/final/ocm.def"
-keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+keep = ["ports", "logic", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
-  # The two registers that the change adds, each clocked from the leaf net of a register beside it.
-  "u_error_log.clear_previous*",
-  "u_regs.clear_command*",
-  # The spare groups, whose flops are registers on no clock until a metal-only change uses them.
-  "spare_*",
-  # The gates of the old cones of the changed registers, which the patch leaves driving nothing, are removed.
-  # BEGIN cells removed by the ECO, written by scripts/frozen_except.py
-  "_23815_",
-  "_23840_",
-  "_24318_",
-  "_24328_",
-  "_24329_",
-  "_24336_",
-  "_24342_",
-  "_24343_",
-  "_24344_",
-  "_24345_",
-  "_24346_",
-  "_24347_",
-  "_24349_",
-  "_24350_",
-  "_24351_",
-  "_24352_",
-  "_24353_",
-  "_24354_",
-  "_24355_",
-  "_24356_",
-  "_24357_",
-  "_24358_",
-  "_24359_",
-  "_24360_",
-  "_24361_",
-  "_24362_",
-  "_24363_",
-  "_24364_",
-  "_24365_",
-  "_24366_",
-  "_24367_",
-  "_24368_",
-  "_24369_",
-  "_24370_",
-  "_24371_",
-  "_24372_",
-  "_24373_",
-  "_24374_",
-  "_24375_",
-  "_24376_",
-  "_24377_",
-  "_24378_",
-  "_24379_",
-  "_24380_",
-  "_24381_",
-  "_24382_",
-  "_24383_",
-  "_24384_",
-  "_24385_",
-  "_24386_",
-  "_24387_",
-  "_24416_",
-  "_24417_",
-  "_24418_",
-  "_24419_",
-  "_24420_",
-  "_24421_",
-  "_24422_",
-  "_24423_",
-  "_24424_",
-  "_24425_",
-  "_24426_",
-  "_24427_",
-  "_24428_",
-  "_24429_",
-  "_24430_",
-  "_24431_",
-  "_24432_",
-  "_24433_",
-  "_24434_",
-  "_24435_",
-  "_24436_",
-  "_24437_",
-  "_24438_",
-  "_24439_",
-  "_24440_",
-  "_24441_",
-  "_24442_",
-  "_24443_",
-  "_24444_",
-  "_24445_",
-  "_24449_",
-  "_24462_",
-  "_24464_",
-  "_24465_",
-  "_24466_",
-  "_24468_",
-  "_24471_",
-  "_24473_",
-  "_24474_",
-  "_24478_",
-  "_24479_",
-  "_24480_",
-  "_24481_",
-  "_24482_",
-  "_24483_",
-  "_24484_",
-  "_24485_",
-  "_24487_",
-  "_24488_",
-  "_24490_",
-  "_24493_",
-  "_24494_",
-  "_24495_",
-  "_24496_",
-  "_24498_",
-  "_24499_",
-  "_24500_",
-  "_24501_",
-  "_24503_",
-  "_24504_",
-  "_24505_",
-  "_24506_",
-  "_24507_",
-  "_24508_",
-  "_24509_",
-  "_24510_",
-  "_24511_",
-  "_24512_",
-  "_24513_",
-  "_24516_",
-  "_24518_",
-  "_24521_",
-  "_24522_",
-  "_24523_",
-  "_24525_",
-  "_24526_",
-  "_24527_",
-  "_24544_",
-  "_24562_",
-  "_24563_",
-  "_24564_",
-  "_24565_",
-  "_24566_",
-  "_24567_",
-  "_24569_",
-  "_24570_",
-  "_24571_",
-  "_24573_",
-  "_24574_",
-  "_24578_",
-  "_24579_",
-  "_24580_",
-  "_24581_",
-  "_24582_",
-  "_24585_",
-  "_24586_",
-  "_24590_",
-  "_24591_",
-  "_24592_",
-  "_24593_",
-  "_24594_",
-  "_24595_",
-  "_24596_",
-  "_24597_",
-  "_24599_",
-  "_24600_",
-  "_24601_",
-  "_24602_",
-  "_24604_",
-  "_24605_",
-  "_24607_",
-  "_24608_",
-  "_24609_",
-  "_24610_",
-  "_24611_",
-  "_24612_",
-  "_24613_",
-  "_24615_",
-  "_24617_",
-  "_24621_",
-  "_24622_",
-  "_24623_",
-  "_24625_",
-  "_24626_",
-  "_24627_",
-  "_24628_",
-  "_24629_",
-  "_24630_",
-  "_24662_",
-  "_24664_",
-  "_24665_",
-  "_24667_",
-  "_24669_",
-  "_24671_",
-  "_24672_",
-  "_24676_",
-  "_24677_",
-  "_24678_",
-  "_24680_",
-  "_24681_",
-  "_24683_",
-  "_24684_",
-  "_24685_",
-  "_24686_",
-  "_24687_",
-  "_24688_",
-  "_24689_",
-  "_24690_",
-  "_24695_",
-  "_24700_",
-  "_24702_",
-  "_24705_",
-  "_24706_",
-  "_24707_",
-  "_24708_",
-  "_24709_",
-  "_24710_",
-  "_24711_",
-  "_24712_",
-  "_24716_",
-  "_24717_",
-  "_24719_",
-  "_24721_",
-  "_24725_",
-  "_24726_",
-  "_24727_",
-  "_24728_",
-  "_24729_",
-  "_24730_",
-  "_24734_",
-  "_24735_",
-  "_24737_",
-  "_24766_",
-  "_24769_",
-  "_24770_",
-  "_24771_",
-  "_24772_",
-  "_24775_",
-  "_24777_",
-  "_24779_",
-  "_24780_",
-  "_24784_",
-  "_24785_",
-  "_24786_",
-  "_24787_",
-  "_24788_",
-  "_24790_",
-  "_24791_",
-  "_24792_",
-  "_24793_",
-  "_24794_",
-  "_24795_",
-  "_24796_",
-  "_24797_",
-  "_24798_",
-  "_24800_",
-  "_24801_",
-  "_24803_",
-  "_24804_",
-  "_24808_",
-  "_24810_",
-  "_24811_",
-  "_24814_",
-  "_24815_",
-  "_24817_",
-  "_24818_",
-  "_24819_",
-  "_24820_",
-  "_24822_",
-  "_24823_",
-  "_24824_",
-  "_24825_",
-  "_24827_",
-  "_24829_",
-  "_24832_",
-  "_24833_",
-  "_24834_",
-  "_24835_",
-  "_24836_",
-  "_24837_",
-  "_24838_",
-  "_24839_",
-  "_24840_",
-  "_33622_",
-  "_33623_",
-  "_33624_",
-  "_33625_",
-  "_33626_",
-  "_33627_",
-  "_33628_",
-  "hold15498",
-  "hold15503",
-  "hold15507",
-  "hold15663",
-  "hold15667",
-  "hold15674",
-  "hold15716",
-  "hold16003",
-  "load_slew5603",
-  "load_slew5605",
-  "load_slew5606",
-  "load_slew5608",
-  "load_slew7982",
-  "load_slew7984",
-  "rebuffer12388",
-  "rebuffer13464",
-  "rebuffer13465",
-  "remap11687",
-  "remap11688",
-  "remap11690",
-  "remap11692",
-  "remap11693",
-  "remap11694",
-  "remap11695",
-  "remap11696",
-  "remap11697",
-  "remap11698",
-  "remap11699",
-  "remap11700",
-  "remap11701",
-  "remap13685",
-  # END cells removed by the ECO
+  "spare_*",  # the added groups, each flop a new register whose clock pin is tied low
 ]
-reason = "release 1.2 is an ECO on the routed top of release 1.1: the cones of the changed registers are replaced"
+reason = "the spare groups are new cells that drive no existing net, and their flops are registers on no clock"

@@ -1,15 +1,14 @@
 include = "signoff/ocm_bank.limits.toml"
 design = "designs/ocm_bank.json"
 
-# The layout is the routed partition of release 1.1 with spare cells added by
-# an ECO. Its RTL did not change, so the synthesized netlist stays.
+# The layout is the routed partition with spare cells added by an ECO.
 [files]
 synth = "build/ocm_bank/synth/ocm_bank.v"
 def = "build/ocm_bank/eco/ocm_bank.def"
 gds = "build/ocm_bank/eco/ocm_bank.gds"
 
 # SPARE CELLS
-# Everything but the spares must be as the release left it. The router's
+# Everything but the spares must be as the flow left it. The router's
 # database can't be read by the sign-off's tools, so the start is its DEF.
 # base_layers is not kept, because the spares and the fill around them are
 # the base-layer change itself. The placement compares logic cells only, so

@@ -2,16 +2,10 @@
 # The banks are library cells of their own views, so their RTL is not read here.
 export DESIGN_NAME = ocm
 export PLATFORM = asap7
-# Release 1.2 is an ECO on the layout of release 1.1, so the flow builds that layout from the 1.1 RTL: the top
-# files that 1.2 changed are read from rtl/release_1.1, in the same order. ECO_VERILOG_FILES is the RTL of now,
-# which the ECO's own synthesis reads.
 TOP_RTL := $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/ocm_pkg.sv \
                        $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
-                       $(foreach file,$(TOP_RTL),$(or $(wildcard $(PROJECT_DIR)/rtl/release_1.1/$(notdir $(file))),$(file)))
-ECO_VERILOG_FILES = $(PROJECT_DIR)/rtl/ocm_pkg.sv \
-                    $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
-                    $(TOP_RTL)
+                       $(TOP_RTL)
 export SDC_FILE = $(PROJECT_DIR)/constraints/ocm_func.sdc
 export RESET_INPUTS = rst_n aresetn
 

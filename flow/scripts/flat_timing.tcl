@@ -117,6 +117,35 @@ if {![array size top_reference]} {
   error "$::env(FLAT_SDC) asks at_mean_arrival for no clock"
 }
 
+# SRAM DERATE
+# The top's constraints derate every cell by the 5% OCV. The SRAMs have a typical view only, so the partition's
+# constraints give them 10%, as the sign-off does. Those lines are taken from the partition's constraints and run here.
+set derate_lines {}
+set in [open $::env(FLAT_DERATE_SDC)]
+while {[gets $in line] >= 0} {
+  if {[regexp {^\s*set\s+sram_cells\s} $line] || [regexp {^\s*set_timing_derate\s.*\$sram_cells\s*$} $line]} {
+    lappend derate_lines $line
+  }
+}
+close $in
+if {[llength $derate_lines] != 3} {
+  error "$::env(FLAT_DERATE_SDC) holds [llength $derate_lines] lines of the SRAM derate, expected 3 (the cells, early and late)"
+}
+foreach line $derate_lines {
+  eval $line
+}
+set sram_names [lsort [lmap lib_cell $sram_cells { get_name $lib_cell }]]
+set sram_instances {}
+foreach name $sram_names {
+  lappend sram_instances {*}[get_cells -hierarchical -quiet -filter "ref_name == $name"]
+}
+if {![llength $sram_cells] || ![llength $sram_instances]} {
+  error "the SRAM derate of $::env(FLAT_DERATE_SDC) matches [llength $sram_cells] library cells and [llength $sram_instances] instances"
+}
+set derate_summary [format "derate     %s on %d instances of %s" \
+  [join [lmap line [lrange $derate_lines 1 end] { lindex [regexp -inline -- {-(early|late)\s+\S+} $line] 0 }] ", "] \
+  [llength $sram_instances] [join $sram_names " "]]
+
 # REPORT HEADER
 set kind [expr {$corner eq "slow" ? "max" : "min"}]
 set check [expr {$kind eq "max" ? "setup" : "hold"}]
@@ -129,6 +158,7 @@ foreach {role level file} [list \
   puts $report [format "%-10s %-8s %s %s sha256 %s" $role $level $file \
     [clock format [file mtime $file] -format "%Y-%m-%dT%H:%M:%S"] [lindex [exec sha256sum $file] 0]]
 }
+puts $report $derate_summary
 # The sign-off sees the copies as macros, so its port budgets count from the top's own registers alone; so do these.
 foreach clock [lsort [array names top_reference]] {
   lassign $top_mean($clock) count all mean
