@@ -190,11 +190,153 @@ module ocm_bank_tb;
     idle(3);
   endtask
 
+  // CODE AND STEERING
+  bit [7:0] code_column [72];   // H-matrix column of each code bit
+
+  function automatic void build_code();
+    int n;
+    n = 0;
+    for (int r0 = 0; r0 < 8; r0++)
+      for (int r1 = r0 + 1; r1 < 8; r1++)
+        for (int r2 = r1 + 1; r2 < 8; r2++) begin
+          code_column[n] = 8'((1 << r0) | (1 << r1) | (1 << r2));
+          n++;
+        end
+    for (int i = 0; i < 8; i++) begin
+      code_column[56 + i] = '0;
+      for (int j = 0; j < 5; j++)
+        code_column[56 + i][(i + j) % 8] = 1'b1;
+    end
+    for (int r = 0; r < 8; r++)
+      code_column[64 + r] = 8'(1 << r);
+  endfunction
+
+  function automatic bit [7:0] syndrome_of(input bit [71:0] code);
+    bit [7:0] syndrome;
+    syndrome = '0;
+    for (int k = 0; k < 72; k++)
+      if (code[k])
+        syndrome = syndrome ^ code_column[k];
+    return syndrome;
+  endfunction
+
+  function automatic int physical_column(input int logical, input bit [20:0] entry);
+    int column;
+    column = logical;
+    if (entry[9] && int'(entry[8:0]) <= column)
+      column++;
+    if (entry[19] && int'(entry[18:10]) <= column)
+      column++;
+    return column;
+  endfunction
+
+  // Columns that no logical column uses are written with zero.
+  function automatic bit [289:0] row_under(input bit [255:0] data, input bit [20:0] entry);
+    bit [289:0] row;
+    row = '0;
+    for (int c = 0; c < 4; c++) begin
+      bit [71:0] code;
+      code = {8'd0, data[64 * c +: 64]};
+      code[71:64] = syndrome_of(code);
+      for (int k = 0; k < 72; k++)
+        row[physical_column(4 * k + c, entry)] = code[k];
+    end
+    return row;
+  endfunction
+
+  function automatic void read_through(input bit [289:0] row, input bit [20:0] entry, output bit [255:0] data,
+                                       output bit [17:0] status);
+    bit [7:0] syndrome [4];
+    status = '0;
+    for (int c = 0; c < 4; c++) begin
+      bit [71:0] code;
+      int        flipped;
+      for (int k = 0; k < 72; k++)
+        code[k] = row[physical_column(4 * k + c, entry)];
+      syndrome[c] = syndrome_of(code);
+      flipped = -1;
+      for (int k = 0; k < 72; k++)
+        if (code_column[k] == syndrome[c])
+          flipped = k;
+      if (syndrome[c] != 0 && flipped >= 0) begin
+        status[c] = 1'b1;
+        if (flipped < 64)
+          code[flipped] = ~code[flipped];
+      end else if (syndrome[c] != 0) begin
+        status[4 + c] = 1'b1;
+      end
+      data[64 * c +: 64] = code[63:0];
+    end
+    for (int c = 3; c >= 0; c--)
+      if (status[c] || status[4 + c]) begin
+        status[9:8] = 2'(c);
+        status[17:10] = syndrome[c];
+      end
+  endfunction
+
+  // ENTRIES AND REPAIR
+  function automatic bit [20:0] make_entry(input int fail0, input bit valid0, input int fail1, input bit valid1,
+                                           input bit unrepairable);
+    return {unrepairable, valid1, 9'(fail1), valid0, 9'(fail0)};
+  endfunction
+
+  task automatic set_entry(input bit [1:0] group, input bit [20:0] entry);
+    issue(OP_CFG_WRITE, {group, 8'd0}, '0, 256'(entry), '0, '0);
+    idle(5);
+  endtask
+
+  // Two stuck columns of a row group, caught by a BIST write and read of zeros. The idle
+  // cycles let the read reach the fail vector before a repair.
+  task automatic fail_columns(input bit [9:0] addr, input int column0, input int column1);
+    ocm_fault_pkg::ocm_fault::set_stuck(0, int'(addr[9:8]), column0, 1'b1);
+    ocm_fault_pkg::ocm_fault::set_stuck(0, int'(addr[9:8]), column1, 1'b1);
+    issue(OP_BIST_WRITE, addr, '0, '0, '0, '0);
+    issue(OP_BIST_READ, addr, '0, '0, '0, 18'd1);
+    idle(8);
+    ocm_fault_pkg::ocm_fault::clear_all_stuck();
+  endtask
+
+  // A merge loaded at t, a config write or repair of its row group at t + gap, then reads of
+  // the row through the new entry and through the old one again. The write-back must go out
+  // under the entry that the merge read with.
+  task automatic merge_before_entry(input bit [9:0] addr, input bit [20:0] old_entry, input bit [20:0] new_entry,
+                                    input int gap, input bit by_repair);
+    bit [31:0]  be;
+    bit [255:0] data;
+    bit [255:0] read_data;
+    bit [17:0]  read_status;
+
+    set_entry(addr[9:8], old_entry);
+    write_word(addr, random_word());
+    idle(2);
+
+    be = $urandom() & 32'h7fff_fffe;
+    data = random_word();
+    issue(OP_MERGE, addr, be, data, '0, '0);
+    word_of[addr] = merged(word_of[addr], be, data);
+    if (gap > 1)
+      idle(gap - 1);
+    if (by_repair)
+      issue(OP_REPAIR, {addr[9:8], 8'd0}, '0, '0, '0, '0);
+    else
+      issue(OP_CFG_WRITE, {addr[9:8], 8'd0}, '0, 256'(new_entry), '0, '0);
+    idle(5);
+
+    read_through(row_under(word_of[addr], old_entry), new_entry, read_data, read_status);
+    issue(OP_READ, addr, '0, '0, read_data, read_status);
+    drain();
+    set_entry(addr[9:8], old_entry);
+    read_word(addr);
+    drain();
+  endtask
+
   // TESTS
   initial begin
     bit [255:0] data;
     bit [20:0]  entry;
     bit [9:0]   addr;
+
+    build_code();
 
     // reset, and nothing answered before a request
     idle(2);
@@ -276,6 +418,69 @@ module ocm_bank_tb;
     for (int i = 0; i < 40; i++)
       read_word(10'(40 + i % 2));
     drain();
+
+    // config read loaded one to three edges before a config write of its row group
+    for (int lead = 1; lead <= 3; lead++) begin
+      bit [1:0]  group;
+      bit [20:0] old_entry;
+      bit [20:0] new_entry;
+      group = 2'(lead);
+      old_entry = make_entry(3 * lead, 1'b1, 210 + lead, 1'b1, 1'b0);
+      new_entry = make_entry(40 + lead, 1'b1, 288, 1'b1, 1'b1);
+      set_entry(group, old_entry);
+      issue(OP_CFG_READ, {group, 8'd0}, '0, '0, 256'(old_entry), '0);
+      if (lead > 1)
+        idle(lead - 1);
+      set_entry(group, new_entry);
+      issue(OP_CFG_READ, {group, 8'd0}, '0, '0, 256'(new_entry), '0);
+      drain();
+    end
+
+    // repair loaded one to three edges after another finds the fail vector cleared
+    for (int gap = 1; gap <= 3; gap++) begin
+      int column;
+      column = 13 + 60 * gap;
+      set_entry(2'd2, make_entry(50, 1'b1, 100, 1'b1, 1'b0));
+      fail_columns(10'h140 + 10'(gap), column, 200);
+      issue(OP_REPAIR, 10'h100, '0, '0, '0, '0);
+      if (gap > 1)
+        idle(gap - 1);
+      issue(OP_REPAIR, 10'h200, '0, '0, '0, '0);
+      idle(5);
+      issue(OP_CFG_READ, 10'h100, '0, '0, 256'(make_entry(column, 1'b1, 200, 1'b1, 1'b0)), '0);
+      issue(OP_CFG_READ, 10'h200, '0, '0, '0, '0);
+      drain();
+    end
+
+    // config write one to three edges after a merge of its row group
+    begin
+      bit [20:0] old_entries [4];
+      bit [20:0] new_entries [4];
+      old_entries[0] = make_entry(0, 1'b0, 0, 1'b0, 1'b0);
+      new_entries[0] = make_entry(5, 1'b1, 0, 1'b0, 1'b0);
+      old_entries[1] = make_entry(7, 1'b1, 200, 1'b1, 1'b0);
+      new_entries[1] = make_entry(0, 1'b0, 0, 1'b0, 1'b0);
+      old_entries[2] = make_entry(100, 1'b1, 0, 1'b0, 1'b0);
+      new_entries[2] = make_entry(50, 1'b1, 260, 1'b1, 1'b1);
+      old_entries[3] = make_entry(288, 1'b1, 0, 1'b0, 1'b0);
+      new_entries[3] = make_entry(0, 1'b1, 289, 1'b1, 1'b0);
+      for (int gap = 1; gap <= 3; gap++)
+        for (int pair = 0; pair < 4; pair++)
+          merge_before_entry({2'(pair), 8'(16 * gap + pair)}, old_entries[pair], new_entries[pair], gap, 1'b0);
+    end
+
+    // repair one to three edges after a merge of its row group, from columns failed in the next group
+    for (int gap = 1; gap <= 3; gap++) begin
+      bit [1:0] group;
+      int       column0;
+      int       column1;
+      group = 2'(gap);
+      column0 = 30 * gap;
+      column1 = 95 * gap;
+      fail_columns({2'(gap + 1), 8'd9}, column0, column1);
+      merge_before_entry({group, 8'(80 + gap)}, make_entry(64, 1'b1, 0, 1'b0, 1'b0),
+                         make_entry(column0, 1'b1, column1, 1'b1, 1'b0), gap, 1'b1);
+    end
 
     judging = 1'b0;
     check(answered > 100, $sformatf("only %0d responses", answered));
