@@ -66,23 +66,28 @@ module ocm_bank (
   logic [3:0]   b_op;
   logic [9:0]   b_addr;
   logic [19:0]  b_steer;
+  logic [1:0]   b_entry_flags;   // uncorrectable, unrepairable
   logic [31:0]  b_be;
   logic [255:0] b_wdata;
   logic         b_clk;
 
   // The failed columns of the addressed row group are taken at the input, so that
-  // the entry check stays off the full-write path to the macros.
+  // the entry check stays off the full-write path to the macros. A config read answers
+  // with the entry taken here, because a config write loaded after it may change the
+  // entry before the read reaches R.
   always_ff @(posedge clk) begin
     if (!pipe_rst_n) begin
       b_valid <= 1'b0;
       b_op <= '0;
       b_addr <= '0;
       b_steer <= '0;
+      b_entry_flags <= '0;
     end else begin
       b_valid <= req_valid;
       b_op <= req_op;
       b_addr <= req_addr;
       b_steer <= entry[req_addr[9:8]][19:0];
+      b_entry_flags <= {entry_uncorrectable[req_addr[9:8]], entry[req_addr[9:8]][20]};
     end
   end
 
@@ -262,6 +267,7 @@ module ocm_bank (
   logic [MERGE_INDEX_BITS-1:0] m_merge_index;
   logic                        m_read;
   logic [SLICES-1:0][19:0]     m_steer;
+  logic [1:0]                  m_entry_flags;
   logic [SLICES-1:0][3:0]      m_read_group;   // one-hot, only after a read access
 
   always_ff @(posedge clk) begin
@@ -273,6 +279,7 @@ module ocm_bank (
       m_merge_index <= '0;
       m_read <= 1'b0;
       m_steer <= '0;
+      m_entry_flags <= '0;
       m_read_group <= '0;
     end else begin
       m_valid <= b_valid;
@@ -281,6 +288,7 @@ module ocm_bank (
       m_pattern <= b_wdata[0];
       m_merge_index <= merge_load_index;
       m_read <= b_sram_read;
+      m_entry_flags <= b_entry_flags;
       for (int s = 0; s < SLICES; s++) begin
         m_steer[s] <= b_bist ? 20'd0 : b_steer;
         for (int g = 0; g < 4; g++) begin
@@ -299,6 +307,7 @@ module ocm_bank (
   logic         r_pattern;
   logic [MERGE_INDEX_BITS-1:0] r_merge_index;
   logic [19:0]  r_steer;
+  logic [1:0]   r_entry_flags;
   logic [289:0] r_data;                  // [287:0] logical, [289:288] raw physical
   logic [3:0][7:0] r_syndrome;
   logic         r_clk;
@@ -360,6 +369,7 @@ module ocm_bank (
       r_pattern <= 1'b0;
       r_merge_index <= '0;
       r_steer <= '0;
+      r_entry_flags <= '0;
     end else begin
       r_valid <= m_valid;
       r_op <= m_op;
@@ -367,6 +377,7 @@ module ocm_bank (
       r_pattern <= m_pattern;
       r_merge_index <= m_merge_index;
       r_steer <= m_steer[0];
+      r_entry_flags <= m_entry_flags;
     end
   end
 
@@ -485,6 +496,7 @@ module ocm_bank (
     .fail         (fail),
     .first_step   (b_repair),
     .second_step  (m_valid && (m_op == ocm_pkg::OP_REPAIR)),
+    .third_step   (r_repair),
     .entry        (repair_entry),
     .unrepairable (repair_unrepairable)
   );
@@ -519,7 +531,7 @@ module ocm_bank (
         rsp_status_next[0] = repair_unrepairable;
       end
       ocm_pkg::OP_CFG_READ: begin
-        rsp_rdata_next[21:0] = {entry_uncorrectable[r_addr[9:8]], entry[r_addr[9:8]]};
+        rsp_rdata_next[21:0] = {r_entry_flags, r_steer};
       end
       default: begin
       end
@@ -553,6 +565,7 @@ module ocm_bank (
   logic                        d_merge_valid;
   logic [MERGE_INDEX_BITS-1:0] d_merge_index;
   logic [9:0]                  d_merge_addr;
+  logic [19:0]                 d_merge_steer;   // as read
   logic [3:0][63:0]            d_merge_data;    // corrected, or as read when uncorrectable
   logic [3:0][7:0]             d_merge_check;   // as read
   logic [3:0]                  d_merge_keep;    // uncorrectable
@@ -580,6 +593,7 @@ module ocm_bank (
 
   always_ff @(posedge d_merge_clk) begin
     d_merge_addr <= r_addr;
+    d_merge_steer <= r_steer;
     d_merge_data <= read_data;
     d_merge_keep <= uncorrectable;
     for (int c = 0; c < 4; c++) begin
@@ -614,6 +628,8 @@ module ocm_bank (
   end
 
   // WRITE-BACK REGISTER
+  // The row is written back through the steering it was read with, because a config write
+  // or repair loaded after the merge can change the entry before this register loads.
   logic wb_clk;
 
   always_ff @(posedge clk) begin
@@ -633,7 +649,7 @@ module ocm_bank (
 
   always_ff @(posedge wb_clk) begin
     wb_addr <= d_merge_addr;
-    wb_steer <= entry[d_merge_addr[9:8]][19:0];
+    wb_steer <= d_merge_steer;
     for (int c = 0; c < 4; c++) begin
       for (int k = 0; k < 72; k++) begin
         wb_logical[4 * k + c] <= wb_code[c][k];

@@ -5,6 +5,7 @@ module ocm_repair_alloc (
   input  logic [289:0] fail,
   input  logic         first_step,     // repair in stage B
   input  logic         second_step,    // repair in stage M
+  input  logic         third_step,     // repair in stage R, which clears the fail vector
   output logic [20:0]  entry,          // for the repair in stage R
   output logic         unrepairable
 );
@@ -12,6 +13,7 @@ module ocm_repair_alloc (
   // FIRST FAILED COLUMN
   logic [8:0] first_index;
   logic       first_found;
+  logic       first_kept;
   logic [8:0] fail0_m;
   logic       fail0_valid_m;
 
@@ -21,13 +23,17 @@ module ocm_repair_alloc (
     .found (first_found)
   );
 
+  // A repair still in M or R clears the vector before this one reaches R, so this one must
+  // allocate from an empty vector. The found flags are masked rather than the 290 inputs.
+  assign first_kept = first_found && !second_step && !third_step;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fail0_m <= '0;
       fail0_valid_m <= 1'b0;
     end else if (first_step) begin
-      fail0_m <= first_found ? first_index : 9'd0;
-      fail0_valid_m <= first_found;
+      fail0_m <= first_kept ? first_index : 9'd0;
+      fail0_valid_m <= first_kept;
     end
   end
 
@@ -35,6 +41,7 @@ module ocm_repair_alloc (
   logic [289:0] above_fail0;
   logic [8:0]   second_index;
   logic         second_found;
+  logic         second_kept;
   logic [8:0]   fail0_r;
   logic         fail0_valid_r;
   logic [8:0]   fail1_r;
@@ -52,6 +59,9 @@ module ocm_repair_alloc (
     .found (second_found)
   );
 
+  // repair ahead in R
+  assign second_kept = second_found && !third_step;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fail0_r <= '0;
@@ -61,8 +71,8 @@ module ocm_repair_alloc (
     end else if (second_step) begin
       fail0_r <= fail0_m;
       fail0_valid_r <= fail0_valid_m;
-      fail1_r <= second_found ? second_index : 9'd0;
-      fail1_valid_r <= second_found;
+      fail1_r <= second_kept ? second_index : 9'd0;
+      fail1_valid_r <= second_kept;
     end
   end
 
