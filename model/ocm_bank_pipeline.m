@@ -73,6 +73,7 @@ var
   older: array [client_t] of array [requester_t] of boolean;   -- row came first, the engine has no row
   held_hazard: array [client_t] of boolean;   -- since the head arrived
   held_entry: array [client_t] of boolean;
+  met_merge: array [client_t] of boolean;     -- checker only: a merge to its address was in flight
   last_grant: requester_t;
   next_grant: winner_t;     -- winner() of this state, kept to speed up the guards
   in_flight: array [entry_t] of record valid: boolean; address: address_t; age: 0..3; end;
@@ -157,21 +158,20 @@ begin
   return hazard(head[r].address) | (head[r].kind = MERGE & entries_full());
 end;
 
--- The crossbar compares only merges before the reserved slot. In the reserved
--- slot nothing is granted, so a head that arrives then is not marked held.
-function hazard_now(r: requester_t): boolean;
-begin
-  return exists e: entry_t do
-    in_flight[e].valid & in_flight[e].age < 3 & in_flight[e].address = head[r].address
-  endexists;
-end;
-
 function behind_older(r: requester_t): boolean;
 begin
   return exists h: client_t do
     h != r & older[h][r]
     & ((held_hazard[h] & head[h].address = head[r].address)
        | (held_entry[h] & head[r].kind = MERGE))
+  endexists;
+end;
+
+-- checker only, apart from the crossbar flags
+function passes_older_same_address(r: requester_t): boolean;
+begin
+  return exists h: client_t do
+    h != r & older[h][r] & met_merge[h] & head[h].address = head[r].address
   endexists;
 end;
 
@@ -228,6 +228,7 @@ begin
     endfor;
     held_hazard[h] := false;
     held_entry[h] := false;
+    met_merge[h] := false;
   endfor;
   watch := watched;
   wait := 0;
@@ -309,12 +310,20 @@ ruleset input0: input_t; input1: input_t; engine_input: engine_input_t do
       if behind_older(w) then
         error "bounded waiting: a later request passed an older held request";
       endif;
+      if passes_older_same_address(w) then
+        error "arrival order: a later request passed an older one held on its address";
+      endif;
     endif;
 
+    -- The hazard flag is also set in the reserved slot, where nothing is granted
+    -- anyway, so that the head keeps its place ahead of later heads to its address.
     for h: client_t do
       if (ARBITER = AGE_ORDER | CHECK_ORDER) & head_valid[h] then
-        held_hazard[h] := held_hazard[h] | hazard_now(h);
+        held_hazard[h] := held_hazard[h] | hazard(head[h].address);
         held_entry[h] := held_entry[h] | (head[h].kind = MERGE & entries_full());
+      endif;
+      if CHECK_ORDER & head_valid[h] then
+        met_merge[h] := met_merge[h] | hazard(head[h].address);
       endif;
     endfor;
 
@@ -492,6 +501,7 @@ ruleset input0: input_t; input1: input_t; engine_input: engine_input_t do
       if load[h] | !head_valid[h] then
         held_hazard[h] := false;
         held_entry[h] := false;
+        met_merge[h] := false;
       endif;
     endfor;
 
