@@ -1,4 +1,4 @@
-// Self-checking test of the error counters and logs, their clear and their saturation.
+// Self-checking test of the error counters, logs and pulses, their clear and their saturation.
 module ocm_error_log_tb;
 
   import ocm_pkg::*;
@@ -106,6 +106,37 @@ module ocm_error_log_tb;
     expect_value(hard_log, valid ? {1'b1, 18'd0, 9'(column), 2'(group), 2'(bank)} : '0, {"HARD_LOG ", when});
   endfunction
 
+  // err_ce and err_ue are high for one cycle after each edge at which their counter takes events, so the
+  // value expected after an edge is whether the counter moved at the edge before. Only the first mismatch
+  // of a call is reported.
+  bit ce_counted = 1'b0;
+  bit ue_counted = 1'b0;
+  int ce_high = 0;
+  int ue_high = 0;
+
+  task automatic pulse_run(input int count, input string when);
+    logic [31:0] ce_before;
+    logic [31:0] ue_before;
+    bit reported;
+    reported = 1'b0;
+    repeat (count) begin
+      ce_before = ce_count;
+      ue_before = ue_count;
+      run(1);
+      if ((err_ce !== ce_counted || err_ue !== ue_counted) && !reported) begin
+        failures++;
+        reported = 1'b1;
+        $error("ocm_error_log_tb: err_ce %b err_ue %b %s, expected %b %b", err_ce, err_ue, when, ce_counted,
+               ue_counted);
+      end
+      checks++;
+      ce_high += int'(err_ce === 1'b1);
+      ue_high += int'(err_ue === 1'b1);
+      ce_counted = ce_count != ce_before;
+      ue_counted = ue_count != ue_before;
+    end
+  endtask
+
   task automatic quiet();
     event_ce = '0;
     event_ue = '0;
@@ -156,7 +187,9 @@ module ocm_error_log_tb;
 
     // CLEAR AGAINST EVENTS
     // The clear acts in the first cycle of the two-cycle pulse. What arrives in that cycle or the second is
-    // kept, and what arrived the cycle before is cleared, the registered event sums included.
+    // kept. Of what arrived the cycle before, the corrected and uncorrectable events reach their counters at
+    // the clear's edge through the registered sums and pulse after it, so they are kept too, while the soft
+    // and hard counts and the hard fault log are cleared.
     event_ce = 4'b0100;
     soft_add = 3'd3;
     hard_add = 3'd1;
@@ -169,23 +202,25 @@ module ocm_error_log_tb;
     hard_add = 3'd2;
     hard_fault(0, 3, PHYS_COLS - 1);
     run(1);
-    expect_counts(0, 0, 1, 2, "at the clear");
+    expect_counts(1, 0, 1, 2, "at the clear");
     expect_last(1, 1'b1, "at the clear");
     expect_hard_log(1'b1, 0, 3, PHYS_COLS - 1, "at the clear");
     quiet();
     event_ce = 4'b1000;
     soft_add = 3'd5;
     run(1);
-    expect_counts(1, 1, 6, 2, "in the second cycle of the clear pulse");
+    expect_counts(2, 1, 6, 2, "in the second cycle of the clear pulse");
     expect_last(3, 1'b0, "in the second cycle of the clear pulse");
     clear_command = 1'b0;
     quiet();
     run(3);
-    expect_counts(2, 1, 6, 2, "after events in the clear pulse");
+    expect_counts(3, 1, 6, 2, "after events in the clear pulse");
     expect_last(3, 1'b0, "after events in the clear pulse");
     expect_hard_log(1'b1, 0, 3, PHYS_COLS - 1, "after events in the clear pulse");
 
     // CLEAR WITH EVENTS ONLY BEFORE IT
+    // Events of the cycle before the clear are counted and logged after it, those of the cycle before that
+    // are cleared.
     event_ue = 4'b0101;
     soft_add = 3'd4;
     hard_add = 3'd1;
@@ -196,9 +231,72 @@ module ocm_error_log_tb;
     run(2);
     clear_command = 1'b0;
     run(3);
-    expect_counts(0, 0, 0, 0, "after a clear that follows events");
-    expect_last(-1, 1'b0, "after a clear that follows events");
+    expect_counts(0, 2, 0, 0, "after a clear that follows events");
+    expect_last(0, 1'b1, "after a clear that follows events");
     expect_hard_log(1'b0, 0, 0, 0, "after a clear that follows events");
+
+    event_ce = 4'b0110;
+    event_ue = 4'b1000;
+    soft_add = 3'd2;
+    hard_add = 3'd1;
+    hard_fault(1, 3, 50);
+    run(1);
+    quiet();
+    run(1);
+    clear_command = 1'b1;
+    run(2);
+    clear_command = 1'b0;
+    run(3);
+    expect_counts(0, 0, 0, 0, "after a clear that follows events by two cycles");
+    expect_last(-1, 1'b0, "after a clear that follows events by two cycles");
+    expect_hard_log(1'b0, 0, 0, 0, "after a clear that follows events by two cycles");
+
+    // ERROR PULSES
+    rst = 1'b1;
+    run(2);
+    rst = 1'b0;
+    run(2);
+    pulse_run(4, "while idle");
+    for (int n = 1; n <= NUM_BANKS; n++) begin
+      int high;
+      high = ce_high;
+      event_ce = NUM_BANKS'((1 << n) - 1);
+      pulse_run(1, $sformatf("with %0d corrected events in one cycle", n));
+      quiet();
+      pulse_run(4, $sformatf("after %0d corrected events in one cycle", n));
+      expect_value(ce_high - high, 1, $sformatf("err_ce high cycles for %0d corrected events in one cycle", n));
+    end
+
+    begin
+      int high;
+      high = ce_high;
+      event_ce = 4'b0100;
+      pulse_run(1, "with events in consecutive cycles");
+      event_ce = 4'b1111;
+      pulse_run(1, "with events in consecutive cycles");
+      event_ce = 4'b1001;
+      pulse_run(1, "with events in consecutive cycles");
+      quiet();
+      pulse_run(4, "after events in consecutive cycles");
+      expect_value(ce_high - high, 3, "err_ce high cycles for events in three consecutive cycles");
+    end
+
+    begin
+      int high;
+      high = ue_high;
+      event_ue = '1;
+      pulse_run(600, "with four uncorrectable events in every cycle");
+      quiet();
+      pulse_run(4, "after four uncorrectable events in every cycle");
+      expect_value(ue_high - high, 600, "err_ue high cycles for 600 cycles of uncorrectable events");
+    end
+
+    event_ce = 4'b0101;
+    event_ue = 4'b1010;
+    pulse_run(1, "with corrected and uncorrectable events in one cycle");
+    quiet();
+    pulse_run(4, "after corrected and uncorrectable events in one cycle");
+    expect_counts(19, 2402, 0, 0, "after the pulse patterns");
 
     if (failures != 0) begin
       $display("ocm_error_log_tb: %0d of %0d checks failed before the saturation run", failures, checks);
@@ -229,6 +327,7 @@ module ocm_error_log_tb;
     $display("ocm_error_log_tb: every counter saturated after %0d cycles of events", EVENT_CYCLES + 2);
 
     // CLEAR AT SATURATION
+    // The four events of each kind in the cycle before the clear count after it.
     clear_command = 1'b1;
     event_ce = 4'b0011;
     event_ue = 4'b0100;
@@ -236,14 +335,14 @@ module ocm_error_log_tb;
     hard_add = 3'd1;
     hard_fault(2, 1, 33);
     run(1);
-    expect_counts(0, 0, 3, 1, "at a clear from saturation");
+    expect_counts(4, 4, 3, 1, "at a clear from saturation");
     expect_last(2, 1'b1, "at a clear from saturation");
     expect_hard_log(1'b1, 2, 1, 33, "at a clear from saturation");
     quiet();
     run(1);
     clear_command = 1'b0;
     run(4);
-    expect_counts(2, 1, 3, 1, "after a clear from saturation");
+    expect_counts(6, 5, 3, 1, "after a clear from saturation");
     expect_last(2, 1'b1, "after a clear from saturation");
 
     // RESULT
