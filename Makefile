@@ -26,7 +26,7 @@ RTL ?= rtl
 ENTRY_FILES := $(RTL)/ocm_pkg.sv $(RTL)/bank/ocm_bank_pkg.sv $(RTL)/bank/ocm_entry_encode.sv \
                $(RTL)/bank/ocm_entry_check.sv $(RTL)/bank/ocm_entry_store.sv
 # The refusal bench replaces the partition by a stub whose entry error it sets.
-REFUSE_FILES := $(RTL)/ocm_pkg.sv $(RTL)/common/ocm_icg.sv $(RTL)/common/ocm_sync.sv $(sort $(wildcard $(RTL)/top/*.sv)) \
+REFUSE_FILES := $(RTL)/ocm_pkg.sv $(RTL)/common/ocm_icg.sv $(RTL)/common/ocm_sync.sv $(RTL)/common/ocm_sync_fast.sv $(sort $(wildcard $(RTL)/top/*.sv)) \
                 tests/unit/ocm_bank_stub.sv tb/models/ICGx1_ASAP7_75t_R.sv
 # The partition bench runs one bank on the project's SRAM models.
 BANK_FILES := $(RTL)/ocm_pkg.sv $(RTL)/bank/ocm_bank_pkg.sv $(RTL)/common/ocm_icg.sv \

@@ -5,6 +5,7 @@
   "rtl/bank/ocm_bank_pkg.sv",
   "rtl/common/ocm_icg.sv",
   "rtl/common/ocm_sync.sv",
+  "rtl/common/ocm_sync_fast.sv",
   "rtl/bank/ocm_bank.sv",
   "rtl/bank/ocm_ecc_decode.sv",
   "rtl/bank/ocm_ecc_encode.sv",
@@ -76,7 +77,9 @@
    "+test=scrub",
    "+test=regs",
    "+test=reset_clk",
-   "+test=reset_axi"
+   "+test=reset_axi",
+   "+test=error_events",
+   "+test=commands"
   ]
  },
  "spec": "doc/specification.rst",

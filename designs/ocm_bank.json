@@ -5,6 +5,7 @@
   "rtl/bank/ocm_bank_pkg.sv",
   "rtl/common/ocm_icg.sv",
   "rtl/common/ocm_sync.sv",
+  "rtl/common/ocm_sync_fast.sv",
   "rtl/bank/ocm_bank.sv",
   "rtl/bank/ocm_ecc_decode.sv",
   "rtl/bank/ocm_ecc_encode.sv",

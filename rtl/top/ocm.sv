@@ -103,6 +103,21 @@ module ocm
 
   assign clk_in_reset = rst || rst_stretch;
 
+  // The control port decides its ready outputs one aclk cycle ahead. It also takes rst_n through a
+  // synchronizer whose first stage is on clk, so that it sees the reset at the aclk edge after the
+  // clk synchronizer's first stage, and lowers ready before the clk domain is in reset.
+  logic rst_seen_n;
+  logic clk_reset_seen;
+
+  ocm_sync_fast u_rst_sync_aclk (
+    .fast_clk (clk),
+    .clk      (aclk),
+    .d        (rst_n),
+    .q        (rst_seen_n)
+  );
+
+  assign clk_reset_seen = !rst_seen_n;
+
   // CLIENT PORTS
   logic [NUM_CLIENTS-1:0]                      req_valid;
   logic [NUM_CLIENTS-1:0]                      req_ready;
@@ -625,6 +640,7 @@ module ocm
     .aclk            (aclk),
     .arst            (arst),
     .clk_in_reset    (clk_in_reset),
+    .clk_reset_seen  (clk_reset_seen),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),
     .s_axil_awaddr   (s_axil_awaddr),

@@ -5,6 +5,7 @@ module ocm_axil_regs
   input  logic                         aclk,
   input  logic                         arst,
   input  logic                         clk_in_reset,
+  input  logic                         clk_reset_seen,     // rst_n seen low at this aclk edge, clk domain not yet in reset
 
   input  logic                         s_axil_awvalid,
   output logic                         s_axil_awready,
@@ -87,9 +88,10 @@ module ocm_axil_regs
   logic   write_fire;
   logic   read_fire;
 
-  assign s_axil_awready = aw_ready;
-  assign s_axil_wready  = aw_ready;
-  assign s_axil_arready = ar_ready;
+  // Ready is registered a cycle ahead, so it is gated by the reset seen at the last aclk edge as well.
+  assign s_axil_awready = aw_ready && !clk_reset_seen;
+  assign s_axil_wready  = aw_ready && !clk_reset_seen;
+  assign s_axil_arready = ar_ready && !clk_reset_seen;
   assign s_axil_bresp = {write_error, 1'b0};
   assign s_axil_rresp = {read_error, 1'b0};
   assign write_fire = s_axil_awvalid && s_axil_wvalid && s_axil_awready;
@@ -167,7 +169,9 @@ module ocm_axil_regs
       restore_command <= 1'b0;
       clear_command   <= 1'b0;
       cfg_go          <= 1'b0;
-      contents_valid  <= contents_valid || open;
+
+      // A running March LR clears the flag, because it overwrites the contents.
+      contents_valid  <= (contents_valid || open) && !bist_running;
 
       case (state)
         IDLE: begin
@@ -199,8 +203,12 @@ module ocm_axil_regs
                   if (s_axil_wstrb[1])
                     scrub_interval[15:8] <= s_axil_wdata[15:8];
                 end
+                // A command taken at the edge at which the clk domain takes its reset would reach it in reset, so
+                // it is refused.
                 COMMAND: begin
-                  if (s_axil_wstrb[0]) begin
+                  if (clk_in_reset) begin
+                    write_error <= 1'b1;
+                  end else if (s_axil_wstrb[0]) begin
                     bist_command    <= s_axil_wdata[0];
                     restore_command <= s_axil_wdata[1];
                     clear_command   <= s_axil_wdata[2];
@@ -221,7 +229,7 @@ module ocm_axil_regs
               s_axil_rdata  <= read_value;
               read_error    <= !read_mapped;
             end
-          end else if (!aw_ready && !ar_ready && !clk_in_reset) begin
+          end else if (!aw_ready && !ar_ready && !clk_in_reset && !clk_reset_seen) begin
             if (s_axil_awvalid && s_axil_wvalid && !(prefer_read && s_axil_arvalid))
               aw_ready <= 1'b1;
             else if (s_axil_arvalid)

@@ -105,10 +105,12 @@ module ocm_bank_arbiter
   end
 
   // HOLD RULES
-  // The write-back slot of a merge granted four edges ago blocks every requester,
-  // so its address needs no compare.
+  // The write-back slot of a merge granted four edges ago blocks every requester, so the
+  // grant needs no compare with its address. The held flag does, so that a head to that
+  // address keeps its place in the arrival order.
   logic                   reserved;
   logic [REQUESTERS-1:0]  hazard;
+  logic [NUM_CLIENTS-1:0] reserved_hazard;    // head meets the merge in the reserved slot
   logic [REQUESTERS-1:0]  entry_wait;
   logic [REQUESTERS-1:0]  blocked;
   logic [REQUESTERS-1:0]  eligible;
@@ -131,7 +133,7 @@ module ocm_bank_arbiter
   end
 
   assign blocked = {engine_block, client_block};
-  assign held_hazard = client_req & hazard[NUM_CLIENTS-1:0];
+  assign held_hazard = client_req & (hazard[NUM_CLIENTS-1:0] | reserved_hazard);
   assign held_entry = client_req & entry_wait[NUM_CLIENTS-1:0];
 
   // GRANT
@@ -263,6 +265,13 @@ module ocm_bank_arbiter
       stage_addr[s]    <= stage_addr[s-1];
     end
   end
+
+  // RESERVED SLOT ADDRESS
+  // The tag stage four edges after the grant holds the address of the merge in the
+  // reserved slot, so no register of its own is needed.
+  always_comb
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      reserved_hazard[c] = reserved && stage_addr[TRACK] == client_addr[c];
 
   assign tag_valid   = stage_valid[TAG_STAGES];
   assign tag_client  = stage_client[TAG_STAGES];

@@ -36,8 +36,6 @@ module ocm_error_log
   output logic                                       err_repair
 );
 
-  localparam int PENDING_BITS = 10;
-
   function automatic logic [31:0] saturating_add(input logic [31:0] count, input logic [2:0] add);
     logic [32:0] sum;
     sum = {1'b0, count} + 33'(add);
@@ -69,11 +67,9 @@ module ocm_error_log
   assign clear = clear_command && !clear_previous;
 
   // COUNTERS
-  // The event sums are registered ahead of the 32-bit adders. A clear keeps the events at this module's inputs in
-  // its own cycle, as the logs below do: the corrected and uncorrectable events of that cycle reach their counters a
-  // cycle later, through the sums, so the sums held in the clear cycle, which the logs saw a cycle before, are
-  // dropped with the counts; the scrubber's soft and hard counts of that cycle are kept. The clear selects after the
-  // adders, since the command arrives from aclk late in the cycle.
+  // The event sums are registered ahead of the 32-bit adders. A clear loads each counter with the sum that it would
+  // have added, so the events that reach the adders at the clear's edge count after it, as the scrubber's soft and
+  // hard counts do. The clear selects after the adders, since the command arrives from aclk late in the cycle.
   logic [2:0] ce_events;
   logic [2:0] ue_events;
 
@@ -94,20 +90,23 @@ module ocm_error_log
       soft_count <= '0;
       hard_count <= '0;
     end else begin
-      ce_count   <= clear ? '0 : saturating_add(ce_count, ce_events);
-      ue_count   <= clear ? '0 : saturating_add(ue_count, ue_events);
+      ce_count   <= clear ? 32'(ce_events) : saturating_add(ce_count, ce_events);
+      ue_count   <= clear ? 32'(ue_events) : saturating_add(ue_count, ue_events);
       soft_count <= clear ? 32'(soft_add) : saturating_add(soft_count, soft_add);
       hard_count <= clear ? 32'(hard_add) : saturating_add(hard_count, hard_add);
     end
   end
 
   // LAST ERROR
-  // With several events in one cycle the log keeps an uncorrectable one, lowest bank first.
+  // With several events in one cycle the log keeps an uncorrectable one, lowest bank first. The event logged at the
+  // edge before a clear is still in the sums that the counters take at the clear, so the clear keeps it in the log.
   logic                 any_event;
+  logic                 logged_last;
   logic [1:0]           chosen;
   logic [NUM_BANKS-1:0] candidates;
 
   assign any_event = |(event_ce | event_ue);
+  assign logged_last = |{ce_events, ue_events};
   assign candidates = (|event_ue) ? event_ue : event_ce;
 
   always_comb begin
@@ -148,7 +147,7 @@ module ocm_error_log
         last_addr     <= {event_addr[chosen], chosen};
         last_codeword <= event_codeword[chosen];
         last_syndrome <= event_syndrome[chosen];
-      end else if (clear) begin
+      end else if (clear && !logged_last) begin
         last_valid    <= 1'b0;
         last_ue       <= 1'b0;
         last_scrub    <= 1'b0;
@@ -175,30 +174,22 @@ module ocm_error_log
   assign hard_log = {hard_valid, 18'd0, hard_log_column, hard_log_group, hard_log_bank};
 
   // ERROR PULSES
-  // Events that arrive together are stretched into one high cycle each. The backlog
-  // stops taking events at half its range, so it cannot wrap.
-  logic [PENDING_BITS-1:0] ce_pending;
-  logic [PENDING_BITS-1:0] ue_pending;
-
-  function automatic logic [PENDING_BITS-1:0] backlog(input logic [PENDING_BITS-1:0] pending,
-                                                      input logic [2:0] events);
-    logic [PENDING_BITS-1:0] left;
-    left = pending - PENDING_BITS'(pending != '0);
-    return pending[PENDING_BITS-1] ? left : left + PENDING_BITS'(events);
-  endfunction
+  // One high cycle for each cycle with events, a cycle after the counters take them.
+  logic ce_seen;
+  logic ue_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ce_pending <= '0;
-      ue_pending <= '0;
+      ce_seen    <= 1'b0;
+      ue_seen    <= 1'b0;
       err_ce     <= 1'b0;
       err_ue     <= 1'b0;
       err_repair <= 1'b0;
     end else begin
-      ce_pending <= backlog(ce_pending, ce_events);
-      ue_pending <= backlog(ue_pending, ue_events);
-      err_ce     <= ce_pending != '0;
-      err_ue     <= ue_pending != '0;
+      ce_seen    <= ce_events != '0;
+      ue_seen    <= ue_events != '0;
+      err_ce     <= ce_seen;
+      err_ue     <= ue_seen;
       err_repair <= (|unrepairable) || (|entry_error);
     end
   end

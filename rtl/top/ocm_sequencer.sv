@@ -145,9 +145,9 @@ module ocm_sequencer
             bist_done    <= 1'b0;
             unrepairable <= '0;
             state        <= BIST_DRAIN;
-          end else if (restore_start) begin
+          end else if (restore_start && !open) begin
             bist_done <= 1'b0;
-            if (!open && !contents_valid)
+            if (!contents_valid)
               state <= FILL_DRAIN;
           end
         end
