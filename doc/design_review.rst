@@ -207,9 +207,10 @@ Changes after RTL freeze
        interval, without taking the memory down and restoring it.
      - 1.2
      - ``COMMAND`` bit 2 clears the four counters and the three logs, valid
-       bits included, in every state. An event in the cycle of the clear is
-       counted and logged after it. The partition's function and the
-       ports do not change. Made at the top as an ECO on the 1.1 layout, with its own
-       sign-off configuration.
+       bits included, in every state. An event whose ``err_ce`` or
+       ``err_ue`` pulse rises after the clear's edge is counted and logged
+       after it. The partition's function and the ports do not change.
+       Made at the top as an ECO on the 1.1 layout, with its own sign-off
+       configuration.
      - directed cases of the runs ecc, scrub, march and regs, random
        clears, and the error log's unit bench (specification, "Testbench")

@@ -483,9 +483,10 @@ Resets
 Both resets are active low and asynchronous at the pins. Each passes a
 two-flop synchronizer into its own domain, and every flop resets
 synchronously after that, because the kit's scan flops have no asynchronous
-reset. The clock of a domain must therefore run while its reset is held. The
-partitions receive the synchronized ``clk`` reset and register it once more
-for their state, which leaves reset one ``clk`` cycle after the top's.
+reset. Hold each reset low for at least two rising edges of its own clock,
+with that clock running. The partitions receive the synchronized ``clk``
+reset and register it once more for their state, which leaves reset one
+``clk`` cycle after the top's.
 
 .. list-table::
    :header-rows: 1
@@ -556,8 +557,8 @@ Bring-up
 At power-up and after scan the memory is closed and ``contents_valid`` is
 clear. The sequence is:
 
-1. Start ``clk`` and ``aclk`` and hold ``rst_n`` and ``aresetn`` low, then
-   release them.
+1. Start ``clk`` and ``aclk``, hold ``rst_n`` and ``aresetn`` low as given
+   under "Resets", then release them.
 2. Software starts March LR (``COMMAND`` bit 0) and waits until ``STATUS``
    shows the memory open (bit 0) and the test done (bit 2). The test takes
    about 16,450 ``clk`` cycles. A restore (``COMMAND`` bit 1) instead writes
@@ -604,9 +605,10 @@ while both clocks are stopped.
 
 After shift every flop and every SRAM word is undefined. The first
 functional edge can even enable an SRAM with the request registers that were
-shifted in. Both resets must follow, and then March LR or a restore, which
-zero-fills because ``contents_valid`` is clear. The scan shift simulation did
-exactly this on the routed netlists of both levels of the recorded build:
+shifted in. Both resets must follow, held as given under "Resets", and then
+March LR or a restore, which zero-fills because ``contents_valid`` is clear.
+The scan shift simulation did exactly this on the routed netlists of both
+levels of the recorded build:
 
 =================================================  ==============  ================
 figure                                             value           run
@@ -632,7 +634,8 @@ holds the ``clk`` domain in reset. Their budget is in the port table above.
    * - ``err_ce``
      - pulse
      - High for one ``clk`` cycle after each cycle in which at least one
-       corrected event was counted (``CE_COUNT``).
+       corrected event was counted (``CE_COUNT``). It rises at the ``clk``
+       edge after the one at which the counter takes the events.
    * - ``err_ue``
      - pulse
      - As ``err_ce``, for uncorrectable events (``UE_COUNT``).
@@ -668,10 +671,11 @@ while the memory is open is still ignored while the clear acts.
 
 The clear has taken effect before the write response can be taken, so a read
 issued after the response returns the cleared value or a later one. No event
-is lost in the clear itself. An event in the ``clk`` cycle in which the clear
-takes effect is counted and logged after it. Events counted between a read
-of the records and a following clear are cleared unread, however, because no
-register is read and cleared in one access.
+is lost in the clear itself. An event whose ``err_ce`` or ``err_ue`` pulse
+rises after the clear's ``clk`` edge is counted and logged after the clear. An
+earlier one is cleared. Events counted between a read of the records and a
+following clear are cleared unread, however, because no register is read and
+cleared in one access.
 
 To count events per interval:
 

@@ -89,7 +89,8 @@ Safety outputs
 port        dir  description
 ==========  ===  ==========================================================
 err_ce      out  high for one cycle after each cycle in which at least one
-                 corrected event was counted
+                 corrected event was counted. It rises at the ``clk`` edge
+                 after the one at which the counter takes the events
 err_ue      out  as ``err_ce``, for uncorrectable events
 err_repair  out  level: some row group is flagged unrepairable, or some
                  repair entry is uncorrectable
@@ -183,6 +184,8 @@ COMMAND            [2]      none   write 1 to clear the error records
 =================  =======  =====  =========================================================
 
 COMMAND reads as 0. A write acts only when ``wstrb[0]`` is set, and at most once.
+A write taken at the ``aclk`` edge at which the ``clk`` domain takes its reset is
+answered SLVERR and does not act.
 A March LR or restore command is ignored while a March LR test, a restore or a
 zero fill runs. A restore is ignored while the memory is open. When bits 0 and
 1 are both written as 1, only March LR starts.
@@ -193,9 +196,9 @@ included. It leaves ``REPAIR_ENTRY``, ``UNREPAIRABLE``, ``STATUS``, ``CTRL``
 and ``SCRUB_INTERVAL`` as they are. The clear acts in every state, with the
 memory open or closed and while a March LR test, a restore or a zero fill
 runs. Written together with bit 0 or bit 1, it acts as well, and those bits
-follow their own rules. An event in the ``clk`` cycle in which the clear takes
-effect is counted and logged after the clear, so a counter then holds the
-events of that cycle and a log holds that event.
+follow their own rules. An event whose ``err_ce`` or ``err_ue`` pulse rises
+after the clear's ``clk`` edge is counted and logged after the clear. An
+earlier one is cleared.
 
 The write's ``aclk`` edge raises the clear for one ``aclk`` cycle, and the
 records are cleared at the ``clk`` edge one ``clk`` cycle later. ``bvalid``
@@ -237,7 +240,8 @@ LAST_ERR_SYND   [1:0]    first failing codeword
 LAST_ERR_SYND   [15:8]   syndrome of that codeword
 HARD_LOG        [1:0]    bank
 HARD_LOG        [3:2]    row group
-HARD_LOG        [12:4]   physical column (0 to 289)
+HARD_LOG        [12:4]   physical column (0 to 289), with several at once,
+                         the lowest codeword's
 HARD_LOG        [31]     valid, set by the first hard fault after ``rst_n``
                          or a clear
 UNREPAIRABLE    [4b+g]   row group g of bank b is flagged unrepairable
@@ -266,11 +270,11 @@ slave inserts wait states until it returns. It returns the corrected entry.
 
 A write is allowed only while the memory is closed and no March LR test,
 restore or zero fill runs. Otherwise it is answered SLVERR and changes nothing.
-It must set ``wstrb[2:0]``, or it is answered SLVERR and changes nothing. The
-response is sent after the bank has taken the entry, so a following read
-returns the new value. Valid indices must be sorted (fail0 lower than fail1,
-and fail0 used when only one is valid). An entry that breaks this gives
-undefined steering in its row group.
+It takes the entry bytes whose strobe is set (``[7:0]``, ``[15:8]``,
+``[20:16]``) and keeps the others. The response is sent after the bank has
+taken the entry, so a following read returns the new value. Valid indices must
+be sorted (fail0 lower than fail1, and fail0 used when only one is valid). An
+entry that breaks this gives undefined steering in its row group.
 
 Bank partition ports
 --------------------
@@ -393,8 +397,10 @@ keeps:
 
 * An ``OP_MERGE`` loaded at t owns the SRAM slot of an operation loaded at t+4.
   No operation that uses a slot is loaded at t+4.
-* At most ``MERGE_ENTRIES`` merge writes are loaded in any six consecutive
+* At most ``MERGE_ENTRIES`` merge writes are loaded in any five consecutive
   edges.
+* After an ``OP_MERGE`` loaded at t, no operation that uses a slot is loaded to
+  its address at t+1 to t+4.
 * After an ``OP_REPAIR`` or ``OP_CFG_WRITE`` loaded at t, no operation to that row
   group is loaded at t+1 to t+4. Operations loaded from t+5 on use the new
   entry.
@@ -408,6 +414,7 @@ While ``rst_n`` is low the bank enables no SRAM and drives ``rsp_valid`` and
 ``rsp_entry_error`` low. It clears the pipeline, the merge entries, the repair
 entries and the fail vector. A merge write whose write-back has not yet
 happened is dropped, so its row keeps the old word. The SRAM contents are kept.
+Operations may be loaded from the second edge that samples ``rst_n`` high.
 
 Requests that meet
 ------------------
@@ -487,9 +494,10 @@ Commands and configuration
    * - case
      - outcome
    * - March LR started while clients are active
-     - Ready falls. Every request already accepted is answered normally
-       before the first test operation. After the test every word reads as
-       zero.
+     - Ready is low from the second ``clk`` edge after the command's
+       ``aclk`` edge. Every request accepted before, the one at the first
+       such edge included, is answered normally before the first test
+       operation. After the test every word reads as zero.
    * - Restore or zero fill against client traffic
      - Cannot meet, because the memory is closed while they run.
    * - Restore while the memory is open
@@ -505,10 +513,9 @@ Commands and configuration
    * - One write sets bit 2 with bit 0 or bit 1
      - The records are cleared, and bits 0 and 1 act or are ignored by their
        own rules.
-   * - Clear and an event in the ``clk`` cycle in which the clear takes
-       effect
-     - The event is counted and logged after the clear. The counter holds
-       that cycle's events and the log holds that event.
+   * - Clear and an event near the clear's ``clk`` edge
+     - The event is counted and logged after the clear if its ``err_ce`` or
+       ``err_ue`` pulse rises after that edge, and cleared otherwise.
    * - REPAIR_ENTRY write while the memory is open or a command runs
      - SLVERR. The entry does not change.
    * - REPAIR_ENTRY read while the memory is open
@@ -528,6 +535,9 @@ Commands and configuration
      - Returns the cleared value or a later one.
    * - COMMAND write while the ``clk`` domain is in reset
      - Cannot happen. The ready outputs are low.
+   * - COMMAND write taken at the ``aclk`` edge at which the ``clk`` domain
+       takes its reset
+     - Answered SLVERR. The command is not carried out.
 
 Resets at the ports
 -------------------

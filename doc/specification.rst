@@ -83,9 +83,16 @@ Resets
 ``rst_n`` belongs to ``clk`` and ``aresetn`` to ``aclk``. Both are active low
 and asynchronous at the pins, and each passes a two-flop synchronizer
 (``ocm_sync``) into its own domain. Every flop resets synchronously after that,
-because the kit's scan flops have no asynchronous reset. The partitions receive
-the synchronized ``clk`` reset as an ordinary input. The reset pins are the
-only inputs without a timing budget, because they are asynchronous.
+because the kit's scan flops have no asynchronous reset. The control port
+decides its ready outputs one ``aclk`` cycle ahead, so it also takes ``rst_n``
+through a synchronizer whose first stage samples on ``clk``
+(``ocm_sync_fast``). Its ready outputs are then low at every ``aclk`` edge
+after the one at which the ``clk`` domain takes its reset, the third ``clk``
+edge that samples ``rst_n`` low. Hold each reset low
+for at least two rising edges of its own clock, with that clock running. The
+partitions receive the synchronized ``clk`` reset as an ordinary input. The
+reset pins are the only inputs without a timing budget, because they are
+asynchronous.
 
 No port accepts a transfer while the logic behind it is in reset. A reset of
 one domain alone acts as follows.
@@ -116,8 +123,8 @@ one domain alone acts as follows.
   client traffic continues without a break.
 
 After scan shift every flop and every SRAM word is undefined. Both resets must
-follow, and then a March LR test or a restore, which will zero-fill because
-``contents_valid`` is clear.
+follow, each held as above, and then a March LR test or a restore, which will
+zero-fill because ``contents_valid`` is clear.
 
 Open and closed memory
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -138,11 +145,12 @@ The memory opens in one of two ways:
   If it is clear, the top first writes zeros to every row of every bank and
   then opens.
 
-``contents_valid`` is an ``aclk`` flop. ``aresetn`` clears it, and it is set
-whenever the ``aclk`` side sees the memory open. After power-up, after scan and
-after ``aresetn`` while the memory is closed it is clear, so a restore then
-zero-fills, and the memory never opens on contents or check bits that were
-never written.
+``contents_valid`` is an ``aclk`` flop. ``aresetn`` clears it, and so does a
+March LR test when it starts, so ``STATUS[6]`` reads 0 while the test runs. It
+is set whenever the ``aclk`` side sees the memory open. After power-up, after
+scan, after ``aresetn`` while the memory is closed and after ``rst_n`` during a
+March LR test it is clear, so a restore then zero-fills, and the memory never
+opens on contents or check bits that were never written.
 
 Modes
 ~~~~~
@@ -270,8 +278,9 @@ client 0 before client 1.
 Each bank therefore serves requests that conflict with a held one in arrival
 order. The crossbar records, for every pair of waiting port heads, which one
 arrived first, and for every head whether it has been held since it arrived,
-by the hazard rule or for lack of a merge entry. A head is not granted while an
-older head on the same bank that has been held
+by the hazard rule (in the reserved slot at X-edge e+4 as well) or for lack of
+a merge entry. A head is not granted while an older head on the same bank that
+has been held
 
 * targets the same address and was held by the hazard rule, or
 * was held for lack of a merge entry, and the head is a merge write itself.
@@ -514,9 +523,10 @@ the entry and clears the fail vector:
 failed columns         entry written
 =====================  =====================================================
 none                   both indices invalid
-one                    fail0 = that column
+one                    fail0 = that column, fail1 invalid
 two                    fail0 = the lower, fail1 = the higher
-more than two          fail0 and fail1 = the two lowest, unrepairable set
+more than two          fail0 and fail1 = the two lowest (both valid),
+                       unrepairable set
 =====================  =====================================================
 
 A failed spare column counts like any other. The response reports the
@@ -547,7 +557,8 @@ Scrubber
 
 When ``CTRL.scrub_enable`` is set, the scrubber walks word addresses 0 to 4095
 and issues one ``OP_SCRUB_READ`` every ``SCRUB_INTERVAL`` cycles, counted from
-the previous issue. Values below 16 act as 16. A full pass takes 4,096 x 1,024
+the previous walk read. A corrected word holds the walk until its verify read
+has returned. Values below 16 act as 16. A full pass takes 4,096 x 1,024
 cycles (3.9 ms) at the reset value and 61 us at the minimum. After ``rst_n``
 the walk starts again at address 0, and when scrubbing is turned off and on
 again it resumes at the next address.
@@ -607,12 +618,11 @@ cleared at the ``clk`` edge one ``clk`` cycle after the write's ``aclk`` edge.
 The edge detector's previous value resets to 1, as for the BIST and restore
 commands, so that a pulse still high when ``rst_n`` ends is not taken.
 
-No event is lost. An event in the cycle in which the clear takes effect is
-counted and logged after the clear, so a counter then holds the events of that
-cycle and a log holds that event.
-``bvalid`` rises at the write's ``aclk`` edge, so the response cannot be taken
-before the clear, and a read that follows it returns the cleared value or a
-later one.
+No event is lost. An event whose ``err_ce`` or ``err_ue`` pulse rises after
+the clear's ``clk`` edge is counted and logged after the clear. An earlier one
+is cleared. ``bvalid`` rises at the write's ``aclk`` edge, so the response
+cannot be taken before the clear, and a read that follows it returns the
+cleared value or a later one.
 
 Floorplan
 ---------
@@ -880,12 +890,13 @@ Sizes
 -----
 
 The plan is about 20,000 placed cells per partition and 17,000 at the top,
-about 97,000 in all besides the 48 macros. The sign-off's limits give 40,000
-synthesized cells for the partition and 34,000 for the top: these are
-ceilings at twice the planned estimate, because synthesis settings alone move
-the count by about half. Both levels lie under them. The release-1.1 build
-(runs bank-r11 and top-r25, counted by scripts/cell_classes.py from the final
-DEFs, without fillers, decaps, taps and macros) gives:
+about 97,000 in all besides the 48 macros. The sign-off's limits plan the
+same counts of synthesized cells, and its size check allows 1.5 times them
+(30,000 in the partition and 25,500 at the top). The recorded syntheses of
+17,099 cells in the partition and 20,229 at the top lie within these bars.
+The release-1.1 build (runs bank-r11 and top-r25, counted by
+scripts/cell_classes.py from the final DEFs, without fillers, decaps, taps and
+macros) gives:
 
 ============================  ============  ============
 class                         ``ocm_bank``  ``ocm``
@@ -1023,21 +1034,27 @@ into the old word and starts at X. They take stuck-at columns and one-shot bit
 flips from a package of the testbench, so the code, scrubbing, March LR and
 repair are tested without reaching into the design.
 
-==========  ================================================================
-run         covers
-==========  ================================================================
-workload    conflict-free reads and full writes, client N to bank N
-random      random reads and writes from every client, one-address and
-            one-bank collisions
-merge       merge writes, merge stream rate, the starvation case, an
-            uncorrectable codeword and a stuck column under a merge write
-ecc         single and double errors and stuck columns on client reads
-march       March LR with one, two and three stuck columns, scrubbing enabled
-scrub       soft and hard faults, mixed and double failing words, scrub slots
-regs        registers, strobes, config reads and writes, restore and fill
-reset_clk   ``rst_n`` alone in mid-traffic, restore, pending config transfer
-reset_axi   ``aresetn`` alone in mid-traffic, pending config transfer
-==========  ================================================================
+============  =================================================================
+run           covers
+============  =================================================================
+workload      conflict-free reads and full writes, client N to bank N
+random        random reads and writes from every client, one-address and
+              one-bank collisions
+merge         merge writes, merge stream rate, the starvation case, an
+              uncorrectable codeword and a stuck column under a merge write, a
+              request held for a merge in its reserved slot
+ecc           single and double errors and stuck columns on client reads
+march         March LR with one, two and three stuck columns, scrubbing enabled
+scrub         soft and hard faults, mixed and double failing words, scrub slots
+regs          registers, strobes, config reads and writes, restore and fill
+reset_clk     ``rst_n`` alone in mid-traffic, restore, pending config transfer
+reset_axi     ``aresetn`` alone in mid-traffic, pending config transfer
+error_events  ``err_ce`` and ``err_ue`` for several events in one cycle and in
+              consecutive cycles, and events on both sides of a clear
+commands      STATUS after ignored commands, ``rst_n`` around a COMMAND write
+              or a read in both ``aclk`` phases, ``rst_n`` during March LR
+              followed by a restore
+============  =================================================================
 
 The clear of the error records (COMMAND bit 2) is checked at the end of five
 runs. ``ecc`` clears with no traffic and reads every record right after the
@@ -1050,8 +1067,7 @@ and 1, after the test, and in the write that starts it. ``regs`` clears
 together with a restore to an open memory, with the memory closed, and during
 a zero fill. ``random`` sends clears among random traffic to faulty words.
 The reference model predicts every counter and log exactly across the
-clears: an event that reaches the error log in the cycle in which the clear
-takes effect, or later, is counted and logged after it. The error log's own
+clears, by the rule under "Errors and counters". The error log's own
 unit bench (tests/unit/ocm_error_log_tb.sv) saturates a counter and clears
 it, which the top's ports cannot reach.
 
