@@ -145,6 +145,17 @@ module ocm_bank_tb;
     repeat (cycles - 1) @(negedge clk);
   endtask
 
+  // One cycle with req_valid low while req_op and req_addr still read an operation. The
+  // crossbar's request register keeps its last request in the same way.
+  task automatic idle_reading(input bit [3:0] op, input bit [9:0] addr);
+    @(negedge clk);
+    req_valid = 1'b0;
+    req_op = op;
+    req_addr = addr;
+    req_be = '0;
+    req_wdata = '0;
+  endtask
+
   task automatic drain();
     idle(1);
     while (expected.size() != 0)
@@ -480,6 +491,26 @@ module ocm_bank_tb;
       fail_columns({2'(gap + 1), 8'd9}, column0, column1);
       merge_before_entry({group, 8'(80 + gap)}, make_entry(64, 1'b1, 0, 1'b0, 1'b0),
                          make_entry(column0, 1'b1, column1, 1'b1, 1'b0), gap, 1'b1);
+    end
+
+    // repair one or two edges after an idle cycle whose req_op reads OP_REPAIR
+    for (int gap = 1; gap <= 2; gap++) begin
+      bit [20:0] kept;
+      int        column0;
+      int        column1;
+      kept = make_entry(9 * gap, 1'b1, 0, 1'b0, 1'b0);
+      column0 = 20 * gap + 1;
+      column1 = 200 + 89 * (gap - 1);
+      set_entry(2'd0, kept);
+      fail_columns(10'h380 + 10'(gap), column0, column1);
+      idle_reading(OP_REPAIR, 10'h000);
+      if (gap > 1)
+        idle(gap - 1);
+      issue(OP_REPAIR, 10'h300, '0, '0, '0, '0);
+      idle(5);
+      issue(OP_CFG_READ, 10'h300, '0, '0, 256'(make_entry(column0, 1'b1, column1, 1'b1, 1'b0)), '0);
+      issue(OP_CFG_READ, 10'h000, '0, '0, 256'(kept), '0);
+      drain();
     end
 
     judging = 1'b0;
