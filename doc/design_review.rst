@@ -214,3 +214,19 @@ Changes after RTL freeze
        configuration.
      - directed cases of the runs ecc, scrub, march and regs, random
        clears, and the error log's unit bench (specification, "Testbench")
+   * - C2
+     - Directed tests at the ports of release 1.2 found nine faults: error
+       pulses that counted events, a clear that dropped the events it took,
+       ``STATUS[2]`` cleared by an ignored restore, a request in a merge's
+       reserved slot passed by a later one to its address, a control
+       transfer taken after the ``clk`` domain had entered reset,
+       ``contents_valid`` kept through a March LR cut by ``rst_n``, and in
+       the partition a config read, a repair and a merge write-back that
+       used an entry or fail vector changed after their load.
+     - 1.3
+     - Each cause is repaired in the RTL (interface and specification as
+       they read now). The control port takes ``rst_n`` through a second
+       synchronizer whose first stage samples on ``clk``. Both levels are
+       laid out again, with spare groups by ECO.
+     - runs error_events, commands and merge, the partition bench, the
+       error log's unit bench, and the pipeline model's arrival-order check

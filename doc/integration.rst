@@ -41,37 +41,47 @@ Two kinds of figure are estimates and are marked in the tables:
 A worst case over a whole level counts as an estimate when such paths take
 part in it.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is an ECO on the layouts of release 1.1: COMMAND bit 2 clears the
-error records (see "Error records"), and both levels carry spare cells. Its
-recorded build is ``make signoff RECORD=1`` on commit 2095522, runs bank-r16
-and top-r30. Its release build, one ``make signoff`` from a clean checkout of
-commit e914812 (bank-r19 and top-r33), repeated that build's layouts byte for
-byte and passed with the record check comparing; ``signoff run --release`` on
-those layouts is bank-r17 and top-r31. The ports, pins, pin order, outlines,
-constraints, budgets and the partition's views stay as in 1.1 (the views'
-table values within 0.01 ps). The figures that moved:
+Release 1.3 repairs nine functional faults at both levels (specification,
+"RTL freeze") and lays both levels out again from the RTL of now, each with
+its spare groups added by an ECO on its routed layout. Its recorded build is
+``make signoff RECORD=1`` on commit 389f5f7, runs bank-r22 and top-r37, and
+its release build is ``make signoff`` from a clean checkout of commit ff0efa4
+(bank-r23 and top-r38). The ports, pin order, outlines, constraints and
+budgets do not change. The control port adds one synchronizer of ``rst_n``
+whose first stage samples on ``clk`` (see "Resets"). The figures of release
+1.3, against those of 1.2 (recorded build bank-r16 and top-r30):
 
 =========================================  ==============  ==============  =================
-item                                       release 1.1     release 1.2     run
+item                                       release 1.2     release 1.3     run
 =========================================  ==============  ==============  =================
-top, setup at SS                           +17.9 ps        +18.4 ps        top-r30
-top, hold at FF                            +10.4 ps        +10.6 ps        top-r30
-top, placed cells                          32,883          33,312          top-r30
-top, cell area                             4,672 um2       4,719 um2       top-r30
-top, own power                             24.72 mW        24.75 mW        top-r30, bank-r16
-block, total power                         386.0 mW        386.0 mW        top-r30
-partition, placed cells                    22,294          22,492          bank-r16
-partition, cell area                       2,948.67 um2    2,972.09 um2    bank-r16
-spare groups, partition / top              none            22 / 36         bank-r16, top-r30
-flat timing, setup at the top / copies     +16.9 / +24.2   +17.5 / +22.6   release build
-                                           ps              ps              (top-r33)
+partition, setup at SS                     +30.1 ps        +31.2 ps        bank-r22
+partition, hold at FF                      +14.1 ps        +14.7 ps        bank-r22
+partition, placed cells                    22,492          21,197          bank-r22
+partition, cell area                       2,972.09 um2    2,878.98 um2    bank-r22
+partition, clock skew                      30.0 ps         16.7 ps         bank-r22
+partition, static drop                     0.365%          0.362%          bank-r22
+top, setup at SS                           +18.4 ps        +39.9 ps        top-r37
+top, hold at FF                            +10.6 ps        +13.1 ps        top-r37
+top, placed cells                          33,312          36,205          top-r37
+top, cell area                             4,719 um2       5,137 um2       top-r37
+top, own power                             24.75 mW        26.25 mW        top-r37, bank-r22
+top, clock skew                            25.3 ps         22.0 ps         top-r37
+top, static drop                           1.418%          1.472%          top-r37
+block, total power                         386.0 mW        386.6 mW        top-r37
+flat timing, setup at the top / copies     +17.5 / +22.6   +27.4 / +27.5   top-r37
+                                           ps              ps
+flat timing, hold at the top / copies      +10.6 / +14.1   +13.1 / +14.7   top-r37
+                                           ps              ps
 =========================================  ==============  ==============  =================
 
-The static drop (1.418% at the top, 0.365% in the partition), the clock skew
-(25.3 ps and 30.0 ps), the partition's timing and power are unchanged.
+Flat timing of release 1.3 derates the SRAMs by 10%, as the partition's
+constraints do, where 1.2's derated them by 5%. The sections below give the
+figures of release 1.1's layouts, by run, where release 1.3 did not measure
+them again; the spine buffer ``spine4987`` keeps its BUFx4f size in the new
+layout too.
 
 Placement
 ---------

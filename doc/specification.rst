@@ -784,11 +784,10 @@ of a chain of that domain. The flop's only output is QN, so the splice
 inverts the rest of that chain, and the polarity that the scan shift
 simulation expects changes with it.
 
-The partition's spares are inserted as an ECO on its routed 1.1 layout, whose
-cells and wires stay as they are. The sign-off's frozen-layout check compares
-the result with that layout, and the partition's abstract and timing views
-are built again and compared with those of 1.1. The top's spares go in with
-the top's ECO of release 1.2 (see "RTL freeze").
+Each level's spares are inserted as an ECO on its routed layout, whose cells
+and wires stay as they are. The sign-off's frozen-layout check compares the
+result with that layout, and the partition's abstract and timing views are
+built again and compared with those before the spares.
 
 Timing budgets
 --------------
@@ -893,30 +892,32 @@ The plan is about 20,000 placed cells per partition and 17,000 at the top,
 about 97,000 in all besides the 48 macros. The sign-off's limits plan the
 same counts of synthesized cells, and its size check allows 1.5 times them
 (30,000 in the partition and 25,500 at the top). The recorded syntheses of
-17,099 cells in the partition and 20,229 at the top lie within these bars.
-The release-1.1 build (runs bank-r11 and top-r25, counted by
+16,945 cells in the partition and 21,114 at the top lie within these bars.
+The release-1.3 build (runs bank-r22 and top-r37, counted by
 scripts/cell_classes.py from the final DEFs, without fillers, decaps, taps and
 macros) gives:
 
 ============================  ============  ============
 class                         ``ocm_bank``  ``ocm``
 ============================  ============  ============
-synthesized cells             17,099        19,940
-logic                         14,136        13,874
-flops and clock gates         2,832         6,019
-spine repeaters               0             2,983
-setup repair buffers          2,710         3,983
-slew and wire repair buffers  20            1,693
-hold buffers                  1,800         1,475
-port buffers                  588           2,378
-clock tree                    204           468
+synthesized cells             16,945        21,114
+logic                         13,996        15,010
+flops and clock gates         2,858         6,005
+spine repeaters               0             2,879
+setup repair buffers          2,529         4,089
+slew and wire repair buffers  11            1,726
+hold buffers                  816           3,355
+port buffers                  584           2,373
+clock tree                    201           434
 ties                          4             10
-placed cells                  22,294        32,883
+spare cells                   198           324
+placed cells                  21,197        36,205
+cell area (um2)               2,878.98      5,137.28
 ============================  ============  ============
 
-That is 122,059 placed cells with the four copies, about 26% over the plan.
-The function itself (logic, flops and clock gates) lands on the plan, 16,968
-cells in a partition and 19,893 at the top. What sets the rest:
+That is 120,993 placed cells with the four copies, about 25% over the plan.
+The function itself (logic, flops and clock gates) is 16,854 cells in a
+partition and 21,015 at the top. What sets the rest:
 
 * The spine carries about 2,350 wires up to 700 um to and from the far pair,
   and the client port wires run 110 to 330 um from the south edge to their
@@ -927,45 +928,22 @@ cells in a partition and 19,893 at the top. What sets the rest:
 * Every port that switches has one buffer, 2,392 at the top, as the
   sign-off's electrical check asks. The class count holds those that the
   buffering step made.
-* Of the top's hold buffers, 426 pad paths from the client request inputs,
-  whose budgets allow a minimum delay of 0 ps from the mean clock arrival,
-  and 505 pad scan inputs.
-* Of the partition's hold buffers, 421 lead to SRAM inputs, whose hold time
-  is about 50 ps at every corner, 243 to scan inputs between leaf buffers,
-  360 to flop data inputs and 786 to other logic. Ordering the chains by
-  clock leaf after the tree took them from 2,955 to 1,800.
+* Of the top's hold buffers, 1,293 drive the client ports' request
+  registers, whose input budgets allow a minimum delay of 0 ps from the mean
+  clock arrival, and 554 the arbiters. Release 1.1's layout had 1,475 hold
+  buffers in all. The cause of the difference was not traced.
+* Ordering the partition's scan chains by clock leaf after the tree keeps
+  its shift paths free of most hold buffers.
 * The router's own noise cures, which no limit asks for, are turned off. They
   had put 21,714 buffers on nets into and over the partitions at the top.
 
 Release 1.1 took the top from 37,342 placed cells and 5,087 um2 of cells to
 32,883 and 4,672 um2 (run record "Top area recovery"). The targets of that
-release, 30,000 cells and 4,324 um2, were missed. The flops and clock gates
-alone are 2,205 um2 of the top, and the wire that the spine and the client
-ports must carry sets the repeaters.
-
-Release 1.2 adds to the 1.1 layouts only what its ECOs bring (run record
-"Release 1.2"), by class from the final DEFs of its build:
-
-============================  ============  ===========  ===========  ==========
-class                         ``ocm_bank``  ``ocm`` 1.1  ``ocm`` 1.2  difference
-============================  ============  ===========  ===========  ==========
-spare cells                   198           0            324          +324
-ECO patch gates               0             0            362          +362
-flops and clock gates         2,832         6,019        6,021        +2
-logic                         14,136        13,874       13,579       -295
-hold buffers                  1,800         1,475        1,473        -2
-setup repair buffers          2,710         3,983        4,019        +36
-slew and wire repair buffers  20            1,693        1,695        +2
-placed cells                  22,492        32,883       33,312       +429
-cell area (um2)               2,972.09      4,672.07     4,719.03     +46.96
-============================  ============  ===========  ===========  ==========
-
-The partition gains its 198 spare cells (23.42 um2) and nothing else. At the
-top the patch adds 362 gates (37.30 um2), 2 registers and the buffers of its
-own repair, and its sweep removes the 312 cells of the old cones that drove
-nothing after it (logic, with the repair and hold buffers on those cones);
-the table gives the net change by class. The 324 spare cells take
-38.32 um2. The 1.1 classes not listed are unchanged.
+release, 30,000 cells and 4,324 um2, were missed, and release 1.3's layout
+misses them further. The flops and clock gates alone are about 2,200 um2 of
+the top, and the wire that the spine and the client ports must carry sets the
+repeaters. The spare groups of both levels are described under "Spare
+cells".
 
 ``MERGE_ENTRIES`` stays at 2. Each further entry adds about 290 flops and their
 muxes to every partition, so 2 is the count nearest the partition's plan. At
@@ -1113,40 +1091,36 @@ document had left open:
 Release build
 -------------
 
-The release build of 1.2 is one ``make signoff`` from a clean checkout of
-commit e914812 (runs bank-r19 and top-r33). Its recorded figures come from
-``make signoff RECORD=1`` on commit 2095522 (bank-r16 and top-r30), which has
-the same RTL, bench, constraints and flow; the release build's final
-layouts, netlists, parasitics and partition views are byte for byte those of
-the recorded build, and its flat timing gives the same figures as below
-(setup +17.5 ps at the top and +22.6 ps or more in the copies, hold +10.6 ps
-and +14.1 ps).
-
-The release build of 1.1 is one ``make signoff`` from a clean checkout of
-commit afa4be1 (runs bank-r12 and top-r26), whose recorded figures come from
-the build of the same flow in bank-r11 and top-r25. Flat timing reads both
-levels' final netlists with the sign-off's parasitics, setup at SS and hold
-at FF, for each placed copy (in ps, top-r25):
+The release build of 1.3 is one ``make signoff`` from a clean checkout of
+commit ff0efa4 (runs bank-r23 and top-r38), with the record check comparing.
+Its recorded figures come from ``make signoff RECORD=1`` on commit 389f5f7
+(bank-r22 and top-r37), which has the same RTL, bench, constraints and flow.
+Flat timing reads both levels' final netlists with the sign-off's
+parasitics, setup at SS and hold at FF, for each placed copy, with the SRAMs
+derated by 10% as in the partition's own constraints (in ps, top-r37):
 
 ========  ======  =================  ================  =================
 copy      orient  request (to copy)  inside the copy   response (from)
 ========  ======  =================  ================  =================
-u_bank0   R0      +143.1 / +39.1     +33.6 / +14.1     +109.8 / +34.7
-u_bank1   MY      +100.0 / +43.5     +33.6 / +14.1     +125.6 / +38.8
-u_bank2   R0      +72.9 / +195.6     +33.6 / +14.1     +29.0 / +112.5
-u_bank3   MY      +39.2 / +202.4     +33.6 / +14.1     +24.2 / +93.9
+u_bank0   R0      +151.7 / +17.5     +27.5 / +14.7     +142.3 / +40.3
+u_bank1   MY      +180.6 / +25.2     +30.6 / +14.7     +145.4 / +43.7
+u_bank2   R0      +113.8 / +123.7    +30.6 / +14.7     +69.9 / +150.1
+u_bank3   MY      +91.7 / +155.7     +27.5 / +14.7     +74.7 / +150.7
 ========  ======  =================  ================  =================
 
-Paths of the top alone meet with +16.9 ps of setup and +10.4 ps of hold,
+Paths of the top alone meet with +27.4 ps of setup and +13.1 ps of hold,
 with the port budgets counted from the top's own registers as in the
-sign-off. The sign-off gives +30.1 ps of setup and +14.1 ps of hold in the
-partition and +17.9 ps and +10.4 ps at the top. The read latency is 7 cycles
-to every bank. The workload draws 386.0 mW in the block at the typical
-corner, 90.3 mW of it in each partition and 82.3 mW of that in its SRAMs (an
+sign-off. The sign-off gives +31.2 ps of setup and +14.7 ps of hold in the
+partition and +39.9 ps and +13.1 ps at the top. The read latency is 7 cycles
+to every bank. The workload draws 386.6 mW in the block at the typical
+corner, 90.1 mW of it in each partition and 82.3 mW of that in its SRAMs (an
 estimate, which adds the kit's Liberty power of the SRAMs to their full-load
-figure), and 24.7 mW in the top's own cells. The static drop is 0.365% in
-the partition and 1.418% at the top, 1.783% together. The figures that rest
+figure), and 26.3 mW in the top's own cells. The static drop is 0.362% in
+the partition and 1.472% at the top, 1.833% together. The figures that rest
 on the SRAMs' typical-only model are estimates.
+
+The release builds of 1.1 (commit afa4be1, runs bank-r12 and top-r26) and
+1.2 (commit e914812, runs bank-r19 and top-r33) are listed in the run table.
 
 RTL freeze
 ----------
@@ -1172,3 +1146,9 @@ the document "Design review", section "Changes after RTL freeze". The
 partition's function does not change and no port is added. The change is made
 at the top as an ECO on the 1.1 layout, with its own sign-off configuration,
 and both levels take spare cells (see "Spare cells").
+
+Release 1.3 repairs nine functional faults that directed tests at the ports
+of both levels found in release 1.2 (document "Design review", section
+"Changes after RTL freeze"). Both levels change, so both are laid out again
+from the RTL of now with the same sign-off configurations and limits, and
+each takes its spare groups by an ECO on its routed layout.
