@@ -37,12 +37,31 @@ mutate clear_strobe top/ocm_axil_regs.sv '                COMMAND: begin' \
                   clear_command <= s_axil_wdata[2];'
 mutate clear_edge top/ocm_error_log.sv 'clear_command && !clear_previous' 'clear_command && clear_previous'
 mutate clear_drops_event top/ocm_error_log.sv 'ce_events <= ones(event_ce);' "ce_events <= clear ? '0 : ones(event_ce);"
-mutate clear_keeps_sums top/ocm_error_log.sv "ce_count   <= clear ? '0" "ce_count   <= clear ? 32'(ce_events)"
 mutate clear_soft_count top/ocm_error_log.sv "soft_count <= clear ? 32'(soft_add)" "soft_count <= clear ? '0"
 mutate clear_drops_hard top/ocm_error_log.sv 'if (hard_found) begin' 'if (hard_found && !clear) begin'
 mutate hard_log_valid top/ocm_error_log.sv "end else if (clear) begin
         hard_valid      <= 1'b0;" "end else if (clear) begin
         hard_valid      <= hard_valid;"
+
+# Faults of release 1.2, each brought back
+mutate pulse_stretch top/ocm_error_log.sv 'err_ce     <= ce_seen;' "err_ce     <= ce_seen || ce_events > 3'd1;"
+mutate clear_drops_sums top/ocm_error_log.sv "ce_count   <= clear ? 32'(ce_events)" "ce_count   <= clear ? '0"
+mutate clear_drops_last top/ocm_error_log.sv 'end else if (clear && !logged_last) begin' 'end else if (clear) begin'
+mutate restore_clears_done top/ocm_sequencer.sv 'restore_start && !open' 'restore_start'
+mutate bist_keeps_contents top/ocm_axil_regs.sv 'contents_valid  <= (contents_valid || open) && !bist_running;' \
+  'contents_valid  <= contents_valid || open;'
+mutate ready_ungated top/ocm.sv 'assign clk_reset_seen = !rst_seen_n;' "assign clk_reset_seen = 1'b0;"
+mutate command_in_reset top/ocm_axil_regs.sv 'if (clk_in_reset) begin' "if (1'b0) begin"
+mutate reserved_compare top/ocm_bank_arbiter.sv 'reserved_hazard[c] = reserved && stage_addr[TRACK] == client_addr[c];' \
+  "reserved_hazard[c] = 1'b0;"
+mutate cfg_read_late bank/ocm_bank.sv 'rsp_rdata_next[21:0] = {r_entry_flags, r_steer};' \
+  'rsp_rdata_next[21:0] = {entry_uncorrectable[r_addr[9:8]], entry[r_addr[9:8]]};'
+mutate wb_steer_late bank/ocm_bank.sv 'wb_steer <= d_merge_steer;' 'wb_steer <= entry[d_merge_addr[9:8]][19:0];'
+mutate alloc_first_mask bank/ocm_repair_alloc.sv 'assign first_kept = first_found && !second_step && !third_step;' \
+  'assign first_kept = first_found;'
+mutate alloc_second_mask bank/ocm_repair_alloc.sv 'assign second_kept = second_found && !third_step;' \
+  'assign second_kept = second_found;'
+mutate alloc_second_idle bank/ocm_bank.sv 'm_valid && (m_op == ocm_pkg::OP_REPAIR)' "1'b1 && (m_op == ocm_pkg::OP_REPAIR)"
 
 # UNIT BENCHES
 # expect_unit COPY BENCH: the unit benches on the copy, and BENCH must be the one that fails.
@@ -85,7 +104,15 @@ case $which in
     expect_unit bank_rsp_valid ocm_bank_tb
     expect_unit bank_response_reset ocm_bank_tb
     expect_unit clear_soft_count ocm_error_log_tb
-    expect_unit clear_drops_hard ocm_error_log_tb ;;
+    expect_unit clear_drops_hard ocm_error_log_tb
+    expect_unit pulse_stretch ocm_error_log_tb
+    expect_unit clear_drops_sums ocm_error_log_tb
+    expect_unit clear_drops_last ocm_error_log_tb
+    expect_unit cfg_read_late ocm_bank_tb
+    expect_unit wb_steer_late ocm_bank_tb
+    expect_unit alloc_first_mask ocm_bank_tb
+    expect_unit alloc_second_mask ocm_bank_tb
+    expect_unit alloc_second_idle ocm_bank_tb ;;
 esac
 case $which in
   top|all)
@@ -96,9 +123,15 @@ case $which in
     expect_run clear_strobe ecc
     expect_run clear_edge ecc
     expect_run clear_drops_event ecc
-    expect_run clear_keeps_sums ecc
     expect_run clear_soft_count scrub
-    expect_run hard_log_valid scrub ;;
+    expect_run hard_log_valid scrub
+    expect_run pulse_stretch error_events
+    expect_run clear_drops_sums error_events
+    expect_run restore_clears_done commands
+    expect_run bist_keeps_contents commands
+    expect_run ready_ungated commands
+    expect_run command_in_reset commands
+    expect_run reserved_compare merge ;;
 esac
 
 [ $missed = 0 ] || { echo "bench_mutants_bad: $missed bad copies passed"; exit 1; }
