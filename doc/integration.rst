@@ -48,7 +48,7 @@ Release 1.3 repairs nine functional faults at both levels (specification,
 "RTL freeze") and lays both levels out again from the RTL of now, each with
 its spare groups added by an ECO on its routed layout. Its recorded build is
 ``make signoff RECORD=1`` on commit 389f5f7, runs bank-r22 and top-r37, and
-its release build is ``make signoff`` from a clean checkout of commit ff0efa4
+its release build is ``make signoff`` from a clean checkout of commit b2bb2b3
 (bank-r23 and top-r38). The ports, pin order, outlines, constraints and
 budgets do not change. The control port adds one synchronizer of ``rst_n``
 whose first stage samples on ``clk`` (see "Resets"). The figures of release

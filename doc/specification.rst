@@ -1092,9 +1092,11 @@ Release build
 -------------
 
 The release build of 1.3 is one ``make signoff`` from a clean checkout of
-commit ff0efa4 (runs bank-r23 and top-r38), with the record check comparing.
+commit b2bb2b3 (runs bank-r23 and top-r38), with the record check comparing.
 Its recorded figures come from ``make signoff RECORD=1`` on commit 389f5f7
-(bank-r22 and top-r37), which has the same RTL, bench, constraints and flow.
+(bank-r22 and top-r37), which has the same RTL, constraints and flow. The
+release build's partition bench holds one more case, an idle cycle whose
+operation code reads OP_REPAIR ahead of a repair.
 Flat timing reads both levels' final netlists with the sign-off's
 parasitics, setup at SS and hold at FF, for each placed copy, with the SRAMs
 derated by 10% as in the partition's own constraints (in ps, top-r37):

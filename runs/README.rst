@@ -31,6 +31,11 @@ version  build commit  records commit  change
                                        recorded build on 2095522 bank-r16 and top-r30,
                                        release build bank-r19 and top-r33, release runs
                                        bank-r17 and top-r31
+1.3      b2bb2b3       ff0efa4         nine functional repairs at both levels, laid out
+                                       again from the RTL of now with spare groups by ECO;
+                                       flat timing with the SRAM derate; recorded build on
+                                       389f5f7 bank-r22 and top-r37, release build bank-r23
+                                       and top-r38 (run record "Release 1.3")
 =======  ============  ==============  ==================================================
 
 Runs
@@ -89,6 +94,9 @@ bank-r17   sign-off, release      +30.1       0             +14.1     0         
 bank-r18   sign-off               +30.1       0             +14.1     0           0         22492  86.4 x 345.6
 bank-r19   sign-off               +30.1       0             +14.1     0           0         22492  86.4 x 345.6
 bank-r20   sign-off               +30.1       0             +14.1     0           0         22492  86.4 x 345.6
+bank-r21   sign-off, stopped      +31.2       0             +14.7     0           0         21197  86.4 x 345.6
+bank-r22   sign-off               +31.2       0             +14.7     0           0         21197  86.4 x 345.6
+bank-r23   sign-off               +31.2       0             +14.7     0           0         21197  86.4 x 345.6
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * bank-p1a and bank-p1b: bank_placement_density.rst.
@@ -154,6 +162,18 @@ bank-r20   sign-off               +30.1       0             +14.1     0         
   replacement machine of 15 cores at 2.0 GHz, beside top-r34 and a CI run.
   It gave SIGNOFF PASS with the record and lock checks among its 30 passed
   checks.
+* bank-r21 to bank-r23 are release 1.3's: release_13.rst. bank-r21, on the
+  same layout as bank-r22, passed every layout and timing check and failed
+  the bench, which then ran a top that delayed its clk reset; it was stopped.
+  bank-r22 is the partition of ``make signoff RECORD=1`` on commit 389f5f7,
+  which gave SIGNOFF PASS; its checkout lay where the lock check finds no
+  locked limits, so that check was not applicable there. bank-r23 is the
+  partition of the release build, ``make signoff`` on commit b2bb2b3 with
+  build/ empty: SIGNOFF PASS with the record and lock checks among its 30
+  passed checks, and its final DEF, netlist, SPEF and views are byte for byte
+  those of bank-r22. Its partition bench holds the idle-repair case, so its
+  control mutants are 20 of 20 (bank-r22: 19 of 20). Its excerpt heads
+  signoff_ocm_bank.txt.
 * bank-r8 is the partition of ``make signoff RECORD=1`` beside top-r23. It
   gave SIGNOFF PASS with the same figures as bank-r7. bank-r9 is
   ``signoff run --release`` on the same layout, with SIGNOFF PASS and the
@@ -275,6 +295,10 @@ top-r31    sign-off, release      +18.4       0             +10.6     0         
 top-r32    sign-off               +18.4       0             +10.6     0           0         33312  232.8 x 745.2
 top-r33    sign-off               +18.4       0             +10.6     0           0         33312  232.8 x 745.2
 top-r34    sign-off               +18.4       0             +10.6     0           0         33312  232.8 x 745.2
+top-r35    final (flow)           +10.5       0             +13.9     0           0         n/a    232.8 x 745.2
+top-r36    final (flow)           +29.8       0             +13.3     0           0         n/a    232.8 x 745.2
+top-r37    sign-off               +39.9       0             +13.1     0           0         36205  232.8 x 745.2
+top-r38    sign-off               +39.9       0             +13.1     0           0         36205  232.8 x 745.2
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * top-p1 to top-p3 ran on a stand-in abstract of the partition (its real pin
@@ -450,3 +474,16 @@ top-r34    sign-off               +18.4       0             +10.6     0         
   sign-off's timing audit ended 8,712 s into the top's run, against 2,968 s
   in top-r33, on the slower machine with CI running beside it; it still ended
   within the configured time-out.
+* top-r35 to top-r38 are release 1.3's: release_13.rst. top-r35 and top-r36
+  are the flow alone, with the flow's extraction; top-r36's final netlist is
+  top-r37's. top-r37 is the top of ``make signoff RECORD=1`` on commit
+  389f5f7 beside bank-r22: SIGNOFF PASS, every own check passed, and its
+  figures are release 1.3's record in signoff.csv since commit ff0efa4. The
+  lock check was not applicable in its checkout, as in bank-r22's. The whole
+  build took 5,047 s.
+* top-r38 is the top of the release build of 1.3, beside bank-r23: SIGNOFF
+  PASS with the record and lock checks among its 31 passed checks, all 16
+  own checks of ``make signoff`` passed, and its final DEF, netlist and SPEF
+  are byte for byte those of top-r37; the GDS differs in the dates it holds.
+  The build took 4,964 s, beside a run of the bad copies on four cores. Its
+  excerpt heads signoff_ocm.txt.
