@@ -2,7 +2,13 @@
 LEVEL ?= ocm_bank
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
-SYNTH_EFFORT ?= medium
+# Synthesis effort by level. At medium effort the top's netlist hangs on the draw: the text of release 1.3 (and
+# that of 1.2 on the 1.3 partition's views) drew a crossbar mux with an inverter behind each of the 1,102 write-data
+# and byte-enable registers of the client ports. Those pulled the port registers up the spine in placement, and the
+# hold repair padded their inputs. High effort also builds at medium and keeps the better build (FLOW-047); for the
+# top it keeps its own, without those inverters.
+SYNTH_EFFORT_ocm = high
+SYNTH_EFFORT ?= $(or $(SYNTH_EFFORT_$(LEVEL)),medium)
 SYNTH_EXE ?= gatesyn
 PNR_EXE ?= $(shell command -v laypnr)
 PICTURE_EXE ?= $(shell command -v openroad)
