@@ -15,3 +15,18 @@ set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.05
+
+# NO SIGNALS OVER THE PARTITIONS
+# A partition's abstract blocks M1 to M6 over its whole area, but leaves M7 free. A route that climbs to M7 over a
+# partition must step into the gcells on the partition's edge, which hold no M6 capacity, and the full route of the
+# repaired design then ended one M6 track over on u_bank1's west edge. The top's signals used M7 over the partitions
+# for no more than two nets and 279 um, so M7 is blocked for signals over each partition; the supply straps there are
+# special wiring and stay.
+set block [ord::get_db_block]
+set m7 [[ord::get_db_tech] findLayer M7]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  puts "global route: M7 blocked for signals over [$inst getName]"
+}
