@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import json
 import re
 import sys
@@ -12,6 +13,11 @@ IR_SHARE = {"ocm_bank": 0.5, "ocm": 1.5}
 LATENCY_MAX = 8                # cycles, equal for every bank
 START_UTILIZATION = (50.0, 54.0)   # percent, the partition at its floorplan
 SKEW_MAX_NS = 0.047            # 5% of the 938 ps period
+# The top's placed cells and cell area at most those of release 1.2, and its own power (the sign-off's power less
+# the partitions', which the report counts as macro power) below that of release 1.0.1.
+TOP_PLACED_CELLS_MAX = 33312
+TOP_CELL_AREA_MAX = 4719.03    # um2
+TOP_OWN_POWER_BELOW = 25.24    # mW
 
 LEVELS = ["ocm_bank", "ocm"]
 results = []
@@ -22,8 +28,8 @@ def record(name, ok, text):
     print(f"{'ok  ' if ok else 'FAIL'} {name}: {text}")
 
 
-def figures(level):
-    path = Path(f"build/signoff/{level}/report.json")
+def figures(level, path=None):
+    path = Path(path or f"build/signoff/{level}/report.json")
     if not path.exists():
         return None
     report = json.loads(path.read_text())
@@ -33,6 +39,37 @@ def figures(level):
             values[key] = value["value"] if isinstance(value, dict) else value
     return values
 
+
+# TOP'S CELLS, AREA AND OWN POWER
+def top_size_and_power(path=None):
+    values = figures("ocm", path)
+    if values is None:
+        record("ocm size and power", False, f"no report {path or 'build/signoff/ocm/report.json'}")
+        return
+    needed = ["placed_cells", "cell_area_um2", "power_mw", "macro_power_mw"]
+    missing = [name for name in needed if not isinstance(values.get(name), (int, float))]
+    if missing:
+        record("ocm size and power", False, "no sign-off figure " + ", ".join(missing))
+        return
+    cells = values["placed_cells"]
+    record("ocm placed cells", cells <= TOP_PLACED_CELLS_MAX, f"{cells:,} (at most {TOP_PLACED_CELLS_MAX:,})")
+    area = values["cell_area_um2"]
+    record("ocm cell area", area <= TOP_CELL_AREA_MAX, f"{area:,.2f} um2 (at most {TOP_CELL_AREA_MAX:,.2f} um2)")
+    own = values["power_mw"] - values["macro_power_mw"]
+    record("ocm own power", own < TOP_OWN_POWER_BELOW,
+           f"{own:.3f} mW, the sign-off's {values['power_mw']:.3f} mW less the partitions' "
+           f"{values['macro_power_mw']:.3f} mW (below {TOP_OWN_POWER_BELOW} mW)")
+
+
+parser = argparse.ArgumentParser(description="The specification's targets that the sign-off command does not judge.")
+parser.add_argument("--top-report", help="check only the top's cells, area and own power, read from this report")
+arguments = parser.parse_args()
+if arguments.top_report:
+    top_size_and_power(arguments.top_report)
+    failed = results.count(False)
+    print(f"{len(results) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+top_size_and_power()
 
 # THRESHOLD VOLTAGE SHARE
 # Cells of the final netlist by the flavour suffix of their names.

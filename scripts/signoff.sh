@@ -66,12 +66,15 @@ step compare_views_bad_case sh tests/cases/compare_views_bad.sh
 wait
 
 # Flat timing and the targets read the sign-off's parasitics and reports.
-steps="$steps flat_timing flat_spef_bad_case flat_top_mean_bad_case flat_derate_bad_case targets"
+steps="$steps flat_timing flat_spef_bad_case flat_top_mean_bad_case flat_derate_bad_case targets targets_top_bad_case"
 step flat_timing make --no-print-directory flat-timing
 step flat_spef_bad_case sh tests/cases/flat_spef_bad.sh
 step flat_top_mean_bad_case sh tests/cases/flat_top_mean_bad.sh
 step flat_derate_bad_case sh tests/cases/flat_derate_bad.sh
 step targets python3 scripts/check_targets.py
+# The top's cells, area and own power: copies of its report with release 1.3's figures, or one figure past its limit,
+# must fail the target check.
+step targets_top_bad_case sh tests/cases/targets_top_bad.sh
 
 passed=0
 failed=0
