@@ -127,6 +127,22 @@ synth-eco:
 	@[ -n "$(ECO_VERILOG_FILES)" ] || { echo "synth-eco: $(LEVEL) names no ECO_VERILOG_FILES"; exit 1; }
 	$(call synth_stage,synth-eco,$(ECO_SYNTH_DIR),$(ECO_VERILOG_FILES))
 
+# SYNTHESIS BY MODULE
+# The level's synthesis with each module kept as a group of its cells, for scripts/synth_modules.py. Logic is still
+# optimised over the borders (set_keep_hierarchy -all -across), so the cells are those of the flat build. Not a stage:
+# it reads VERILOG_FILES and BANK_VIEWS as given, so that another release's text or views can be counted.
+MODULES_DIR ?= $(BUILD_DIR)/synth_modules
+
+.PHONY: synth-modules
+synth-modules:
+	rm -rf $(MODULES_DIR) && mkdir -p $(MODULES_DIR) && \
+	$(ORFS) vars > /dev/null && . $(OBJECTS)/vars.sh && \
+	SYNTH_KEEP_MODULES=1 SYNTH_DIR=$(MODULES_DIR) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_LIB_FILES="$$SLOW_LIB_FILES" \
+	SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) VERILOG_FILES='$(VERILOG_FILES)' \
+	$(SYNTH_EXE) tools/synth.tcl > $(MODULES_DIR)/synth.log 2>&1 && \
+	cat $(MODULES_DIR)/synth_summary.txt
+
 # FLOORPLAN
 # The netlist and the constraints enter the flow as the files that its own
 # synthesis step would have written.

@@ -18,6 +18,11 @@ flow_source $::env(PLATFORM_DIR)/setRC.tcl
 
 # DESIGN
 read_rtl -top $design {*}$::env(VERILOG_FILES)
+# For counts by module only (flow.mk synth-modules): each module stays a group of its cells, with logic still
+# optimised over the borders, so that the cells are those of the flat build.
+if {[info exists ::env(SYNTH_KEEP_MODULES)]} {
+  set_keep_hierarchy -all -across
+}
 
 # Registers keep their names and polarity, so that the scan, equivalence and register checks can pair them.
 set_design_rules -same_polarity
