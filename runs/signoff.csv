@@ -2,20 +2,20 @@ name,figure,value
 ocm,bench_read_latency_max_cycles,7
 ocm,bench_read_latency_min_cycles,7
 ocm,bench_throughput_gbps,136.46
-ocm,cell_area_um2,5137.28
+ocm,cell_area_um2,4708.38
 ocm,core_area_um2,173415
 ocm,die_area_um2,173483
 ocm,excepted_endpoints,12
 ocm,exceptions,7
-ocm,hold_slack_ns,0.013142
+ocm,hold_slack_ns,0.012828
 ocm,max_delays_ns,12.814
 ocm,period_ns,0.938
-ocm,power_mw,386.588
+ocm,power_mw,384.767
 ocm,read_latency_spread_cycles,0
-ocm,setup_slack_ns,0.039851
-ocm,synth_cells,21114
+ocm,setup_slack_ns,0.013736
+ocm,synth_cells,19899
 ocm,timed_endpoints,28664
-ocm,wire_length_um,1.28572e+06
+ocm,wire_length_um,1.26823e+06
 ocm_bank,bench_read_latency_max_cycles,7
 ocm_bank,bench_read_latency_min_cycles,7
 ocm_bank,bench_throughput_gbps,136.46
