@@ -36,6 +36,11 @@ version  build commit  records commit  change
                                        flat timing with the SRAM derate; recorded build on
                                        389f5f7 bank-r22 and top-r37, release build bank-r23
                                        and top-r38 (run record "Release 1.3")
+1.3.1    80b42ed       3e6ce05         the top laid out again: synthesis at high effort,
+                                       no signal on M7 over a partition, two cells sized
+                                       up for flat timing; the partition and the RTL
+                                       unchanged; build bank-r27 and top-r43 (run record
+                                       "Release 1.3.1")
 =======  ============  ==============  ==================================================
 
 Runs
@@ -97,6 +102,11 @@ bank-r20   sign-off               +30.1       0             +14.1     0         
 bank-r21   sign-off, stopped      +31.2       0             +14.7     0           0         21197  86.4 x 345.6
 bank-r22   sign-off               +31.2       0             +14.7     0           0         21197  86.4 x 345.6
 bank-r23   sign-off               +31.2       0             +14.7     0           0         21197  86.4 x 345.6
+bank-m2    final (flow)           +15.7       0             +14.2     0           0         22492  86.4 x 345.6
+bank-r24   final (flow)           +10.6       0             +14.9     0           0         21197  86.4 x 345.6
+bank-r25   sign-off               +31.2       0             +14.7     0           0         21197  86.4 x 345.6
+bank-r26   placement              n/a         n/a           n/a       n/a         n/a       n/a    86.4 x 345.6
+bank-r27   sign-off               +31.2       0             +14.7     0           0         21197  86.4 x 345.6
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * bank-p1a and bank-p1b: bank_placement_density.rst.
@@ -174,6 +184,14 @@ bank-r23   sign-off               +31.2       0             +14.7     0         
   those of bank-r22. Its partition bench holds the idle-repair case, so its
   control mutants are 20 of 20 (bank-r22: 19 of 20). Its excerpt heads
   signoff_ocm_bank.txt.
+* bank-m2 and bank-r24 to bank-r27 are release 1.3.1's: release_131.rst.
+  bank-m2 is release 1.2's partition built again at commit 12075fd with its
+  spares (22,492 cells). bank-r24 is ``make partition`` in the development
+  tree and bank-r25 the partition of ``make signoff RECORD=1`` on commit
+  fb79f92 (SIGNOFF PASS, 29 checks); both are bank-r22's layout byte for byte.
+  bank-r26 is the partition of the CI steps run on commit cd6d347, through
+  placement and views. bank-r27 is the partition of the release's build
+  (see top-r43).
 * bank-r8 is the partition of ``make signoff RECORD=1`` beside top-r23. It
   gave SIGNOFF PASS with the same figures as bank-r7. bank-r9 is
   ``signoff run --release`` on the same layout, with SIGNOFF PASS and the
@@ -299,6 +317,18 @@ top-r35    final (flow)           +10.5       0             +13.9     0         
 top-r36    final (flow)           +29.8       0             +13.3     0           0         n/a    232.8 x 745.2
 top-r37    sign-off               +39.9       0             +13.1     0           0         36205  232.8 x 745.2
 top-r38    sign-off               +39.9       0             +13.1     0           0         36205  232.8 x 745.2
+top-m2     final (flow)           +14.8       0             +10.7     0           0         33312  232.8 x 745.2
+top-b29    final (flow)           +29.8       0             +13.3     0           0         35881  232.8 x 745.2
+top-b30    global route, failed   -21.7 (GR)  -101.8 (GR)   +10.1     1           n/a       30659  232.8 x 745.2
+top-b31    final (flow)           +9.1        0             +9.9      1           0         32340  232.8 x 745.2
+top-b32    global route, failed   -21.7 (GR)  -101.8 (GR)   +10.1     1           n/a       30659  232.8 x 745.2
+top-b33    global route, failed   -21.7 (GR)  -101.8 (GR)   +10.1     1           n/a       30659  232.8 x 745.2
+top-b34    final (flow)           +9.3        0             +13.7     0           0         32631  232.8 x 745.2
+top-r39    sign-off, part         +13.5       0             +12.8     0           0         32955  232.8 x 745.2
+top-r40    sign-off               +13.5       0             +12.8     0           0         32955  232.8 x 745.2
+top-r41    early sign-off         n/a         n/a           n/a       n/a         n/a       19899  232.8 x 745.2
+top-r42    sign-off, part         +13.7       0             +12.8     0           0         32955  232.8 x 745.2
+top-r43    sign-off               +13.7       0             +12.8     0           0         32955  232.8 x 745.2
 =========  =====================  ==========  ============  ========  ==========  ========  =====  ==============
 
 * top-p1 to top-p3 ran on a stand-in abstract of the partition (its real pin
@@ -487,3 +517,29 @@ top-r38    sign-off               +39.9       0             +13.1     0         
   are byte for byte those of top-r37; the GDS differs in the dates it holds.
   The build took 4,964 s, beside a run of the bad copies on four cores. Its
   excerpt heads signoff_ocm.txt.
+* top-m2, top-b29 to top-b34 and top-r39 to top-r43 are release 1.3.1's:
+  release_131.rst. top-m2 is release 1.2's top built again at commit 12075fd
+  (flow of 1.1, its functional ECO and spares), with the cell count and cell
+  area of top-r30. top-b29 is release 1.3's top flow again (top-r37's final
+  DEF byte for byte); top-b30 to top-b34 ran it with the top synthesized at
+  high effort: top-b30, top-b32 and top-b33 failed the global-route stage on
+  one M6 track over at u_bank1's west edge (with the stock rounds, 200 rounds
+  and a smaller M6 reserve), top-b31 is top-b30 routed past that overflow for
+  its figures only, and top-b34 blocks M7 for signals over the partitions.
+  Their slack and cells are the flow's. top-r39 is the development tree's
+  flow (top-b34's layout) with spares and the sign-off's placement, power,
+  slack, electrical, size, structure, crossings, equiv, rtl, frozen and
+  gatesim checks (``--only``, all passed). top-r40 is the top of ``make
+  signoff RECORD=1`` on commit fb79f92: SIGNOFF PASS with 30 checks, and every
+  own check passed but flat timing, which read -3.0 ps from u_bank3's last
+  scan chain to ``scan_out[23]``. top-r41 is the top's synthesis, equivalence
+  proof and early sign-off of the CI steps on commit cd6d347, on bank-r26's
+  views. top-r42 is the development tree with the size ECO of commit 80b42ed:
+  the sign-off's parasitics, placement, slack and electrical checks and flat
+  timing passed. top-r43 is the top of the release's build, ``make signoff
+  RECORD=1`` on commit 80b42ed from a clean checkout, beside bank-r27.
+  Both levels gave SIGNOFF PASS (partition 29 checks, top 30; the record
+  check not applicable, since the build wrote the figures, recorded in
+  commit 3e6ce05), all 17 own checks passed, flat timing among them, and the
+  build took 4,880 s. Its partition is bank-r22's layout byte for byte and
+  its top is top-r42's.
