@@ -41,6 +41,40 @@ Two kinds of figure are estimates and are marked in the tables:
 A worst case over a whole level counts as an estimate when such paths take
 part in it.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 lays out the top again and keeps release 1.3's RTL, partition
+layout, ports, pin order, outlines, constraints and budgets. The top is
+synthesized at high effort, its signal routes keep off M7 over the
+partitions, and two cells on the path from ``u_bank3``'s last scan chain to
+``scan_out[23]`` take the next size up. Its build is ``make signoff
+RECORD=1`` on commit 80b42ed, runs bank-r27 and top-r43. The figures of
+release 1.3.1, against those of 1.3 (recorded build bank-r22 and top-r37) and
+1.2 (bank-r16 and top-r30):
+
+=========================================  ==============  ==============  ==============  =================
+item                                       release 1.2     release 1.3     release 1.3.1   run
+=========================================  ==============  ==============  ==============  =================
+top, setup at SS                           +18.4 ps        +39.9 ps        +13.7 ps        top-r43
+top, hold at FF                            +10.6 ps        +13.1 ps        +12.8 ps        top-r43
+top, synthesized cells                     20,229          21,114          19,899          top-r43
+top, placed cells                          33,312          36,205          32,955          top-r43
+top, cell area                             4,719.03 um2    5,137.28 um2    4,708.38 um2    top-r43
+top, own power                             24.75 mW        26.25 mW        24.43 mW        top-r43, bank-r27
+top, clock skew                            25.3 ps         22.0 ps         22.5 ps         top-r43
+top, static drop                           1.418%          1.472%          1.453%          top-r43
+block, total power                         386.0 mW        386.6 mW        384.8 mW        top-r43
+flat timing, setup at the top / copies     +17.5 / +22.6   +27.4 / +27.5   +13.0 / +9.4    top-r43
+                                           ps              ps              ps
+flat timing, hold at the top / copies      +10.6 / +14.1   +13.1 / +14.7   +12.8 / +14.7   top-r43
+                                           ps              ps              ps
+=========================================  ==============  ==============  ==============  =================
+
+The partition's figures are those of release 1.3: setup +31.2 ps, hold
++14.7 ps, 21,197 placed cells, 2,878.98 um2, clock skew 16.7 ps and a static
+drop of 0.362% (bank-r27).
+
 Release 1.3
 -----------
 

@@ -892,32 +892,33 @@ The plan is about 20,000 placed cells per partition and 17,000 at the top,
 about 97,000 in all besides the 48 macros. The sign-off's limits plan the
 same counts of synthesized cells, and its size check allows 1.5 times them
 (30,000 in the partition and 25,500 at the top). The recorded syntheses of
-16,945 cells in the partition and 21,114 at the top lie within these bars.
-The release-1.3 build (runs bank-r22 and top-r37, counted by
-scripts/cell_classes.py from the final DEFs, without fillers, decaps, taps and
-macros) gives:
+16,945 cells in the partition and 19,899 at the top lie within these bars.
+The partition is synthesized at medium effort and the top at high effort,
+which also builds at medium and keeps the better build. The release-1.3.1
+build (runs bank-r27 and top-r43, counted by scripts/cell_classes.py from the
+final DEFs, without fillers, decaps, taps and macros) gives:
 
 ============================  ============  ============
 class                         ``ocm_bank``  ``ocm``
 ============================  ============  ============
-synthesized cells             16,945        21,114
-logic                         13,996        15,010
+synthesized cells             16,945        19,899
+logic                         13,996        13,799
 flops and clock gates         2,858         6,005
-spine repeaters               0             2,879
-setup repair buffers          2,529         4,089
-slew and wire repair buffers  11            1,726
-hold buffers                  816           3,355
-port buffers                  584           2,373
-clock tree                    201           434
+spine repeaters               0             3,077
+setup repair buffers          2,529         3,564
+slew and wire repair buffers  11            1,790
+hold buffers                  816           1,709
+port buffers                  584           2,298
+clock tree                    201           379
 ties                          4             10
 spare cells                   198           324
-placed cells                  21,197        36,205
-cell area (um2)               2,878.98      5,137.28
+placed cells                  21,197        32,955
+cell area (um2)               2,878.98      4,708.38
 ============================  ============  ============
 
-That is 120,993 placed cells with the four copies, about 25% over the plan.
+That is 117,743 placed cells with the four copies, about 21% over the plan.
 The function itself (logic, flops and clock gates) is 16,854 cells in a
-partition and 21,015 at the top. What sets the rest:
+partition and 19,804 at the top. What sets the rest:
 
 * The spine carries about 2,350 wires up to 700 um to and from the far pair,
   and the client port wires run 110 to 330 um from the south edge to their
@@ -928,22 +929,25 @@ partition and 21,015 at the top. What sets the rest:
 * Every port that switches has one buffer, 2,392 at the top, as the
   sign-off's electrical check asks. The class count holds those that the
   buffering step made.
-* Of the top's hold buffers, 1,293 drive the client ports' request
-  registers, whose input budgets allow a minimum delay of 0 ps from the mean
-  clock arrival, and 554 the arbiters. Release 1.1's layout had 1,475 hold
-  buffers in all. The cause of the difference was not traced.
+* Followed through buffers to the registers they feed, 1,062 of the top's
+  hold buffers lead to the client ports' registers, whose input budgets allow
+  a minimum delay of 0 ps from the mean clock arrival, and 178 to the
+  arbiters'. The request registers get their clock at FF from 7.8 ps before
+  to 7.2 ps after the mean (median 0.7 ps after), and 926 of the 2,464 have a
+  hold buffer.
 * Ordering the partition's scan chains by clock leaf after the tree keeps
   its shift paths free of most hold buffers.
 * The router's own noise cures, which no limit asks for, are turned off. They
   had put 21,714 buffers on nets into and over the partitions at the top.
 
-Release 1.1 took the top from 37,342 placed cells and 5,087 um2 of cells to
-32,883 and 4,672 um2 (run record "Top area recovery"). The targets of that
-release, 30,000 cells and 4,324 um2, were missed, and release 1.3's layout
-misses them further. The flops and clock gates alone are about 2,200 um2 of
-the top, and the wire that the spine and the client ports must carry sets the
-repeaters. The spare groups of both levels are described under "Spare
-cells".
+The top's targets are at most 33,312 placed cells and 4,719.03 um2 of cells,
+release 1.2's figures, and an own power below the 25.24 mW of release 1.0.1;
+scripts/check_targets.py holds them, and the release-1.3.1 layout meets them
+(README, "Targets and results"). The targets of release 1.1, 30,000 cells
+and 4,324 um2, stay missed: the flops and clock gates alone are about 2,200
+um2 of the top, and the wire that the spine and the client ports must carry
+sets the repeaters. The spare groups of both levels are described under
+"Spare cells".
 
 ``MERGE_ENTRIES`` stays at 2. Each further entry adds about 290 flops and their
 muxes to every partition, so 2 is the count nearest the partition's plan. At
@@ -1091,38 +1095,36 @@ document had left open:
 Release build
 -------------
 
-The release build of 1.3 is one ``make signoff`` from a clean checkout of
-commit b2bb2b3 (runs bank-r23 and top-r38), with the record check comparing.
-Its recorded figures come from ``make signoff RECORD=1`` on commit 389f5f7
-(bank-r22 and top-r37), which has the same RTL, constraints and flow. The
-release build's partition bench holds one more case, an idle cycle whose
-operation code reads OP_REPAIR ahead of a repair.
-Flat timing reads both levels' final netlists with the sign-off's
-parasitics, setup at SS and hold at FF, for each placed copy, with the SRAMs
-derated by 10% as in the partition's own constraints (in ps, top-r37):
+The build of release 1.3.1 is one ``make signoff RECORD=1`` from a clean
+checkout of commit 80b42ed (runs bank-r27 and top-r43), which writes its
+figures into runs/signoff.csv. Flat timing reads both levels' final netlists
+with the sign-off's parasitics, setup at SS and hold at FF, for each placed
+copy, with the SRAMs derated by 10% as in the partition's own constraints (in
+ps, top-r43):
 
 ========  ======  =================  ================  =================
 copy      orient  request (to copy)  inside the copy   response (from)
 ========  ======  =================  ================  =================
-u_bank0   R0      +151.7 / +17.5     +27.5 / +14.7     +142.3 / +40.3
-u_bank1   MY      +180.6 / +25.2     +30.6 / +14.7     +145.4 / +43.7
-u_bank2   R0      +113.8 / +123.7    +30.6 / +14.7     +69.9 / +150.1
-u_bank3   MY      +91.7 / +155.7     +27.5 / +14.7     +74.7 / +150.7
+u_bank0   R0      +131.0 / +24.1     +27.5 / +14.7     +128.3 / +39.8
+u_bank1   MY      +113.9 / +33.1     +30.6 / +14.7     +111.0 / +48.8
+u_bank2   R0      +53.8 / +153.5     +30.6 / +14.7     +9.4 / +145.5
+u_bank3   MY      +55.2 / +143.5     +27.5 / +14.7     +13.4 / +172.8
 ========  ======  =================  ================  =================
 
-Paths of the top alone meet with +27.4 ps of setup and +13.1 ps of hold,
+Paths of the top alone meet with +13.0 ps of setup and +12.8 ps of hold,
 with the port budgets counted from the top's own registers as in the
 sign-off. The sign-off gives +31.2 ps of setup and +14.7 ps of hold in the
-partition and +39.9 ps and +13.1 ps at the top. The read latency is 7 cycles
-to every bank. The workload draws 386.6 mW in the block at the typical
+partition and +13.7 ps and +12.8 ps at the top. The read latency is 7 cycles
+to every bank. The workload draws 384.8 mW in the block at the typical
 corner, 90.1 mW of it in each partition and 82.3 mW of that in its SRAMs (an
 estimate, which adds the kit's Liberty power of the SRAMs to their full-load
-figure), and 26.3 mW in the top's own cells. The static drop is 0.362% in
-the partition and 1.472% at the top, 1.833% together. The figures that rest
+figure), and 24.43 mW in the top's own cells. The static drop is 0.362% in
+the partition and 1.453% at the top, 1.815% together. The figures that rest
 on the SRAMs' typical-only model are estimates.
 
-The release builds of 1.1 (commit afa4be1, runs bank-r12 and top-r26) and
-1.2 (commit e914812, runs bank-r19 and top-r33) are listed in the run table.
+The release builds of 1.1 (commit afa4be1, runs bank-r12 and top-r26), 1.2
+(commit e914812, runs bank-r19 and top-r33) and 1.3 (commit b2bb2b3, runs
+bank-r23 and top-r38) are listed in the run table.
 
 RTL freeze
 ----------
@@ -1154,3 +1156,7 @@ of both levels found in release 1.2 (document "Design review", section
 "Changes after RTL freeze"). Both levels change, so both are laid out again
 from the RTL of now with the same sign-off configurations and limits, and
 each takes its spare groups by an ECO on its routed layout.
+
+Release 1.3.1 changes no RTL. The top is laid out again with the same
+sign-off configuration and limits, and the partition's layout is release
+1.3's.
